@@ -44,7 +44,7 @@ package dpc_pkg;
   localparam logic [1:0] DEST_WALKER   = 2'd2;
 
   // Scan chains of each level
-  localparam int SCAN_BANK   = 20;
+  localparam int SCAN_BANK   = 28;
   localparam int SCAN_WALKER = 12;
   localparam int SCAN_TOP    = 16;
   localparam int SCAN_CHAINS = BANKS * SCAN_BANK + SCAN_WALKER + SCAN_TOP;
