@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show, and the plan was then fixed. The first round covered the architecture. The second covered the specification and the interface document that were written from it. The last column names the test or run that covers each case.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - high
+     - The fill wrote its tag one stage ahead of its data, just as a lookup reads them, so no lookup could ever meet the data write. Neither the revision A replay nor the revision B hold could fire, and the change could not be tested.
+     - The fill writes tag and valid in its tag-stage slot, and its data waits in a one-entry fill write buffer for the first cycle whose data stage is free, at the earliest two cycles after the tag write.
+     - pipeline model (both revisions); bench run test=replay (first replay latency)
+   * - 2
+     - high
+     - A lookup that read the tags in the cycle before its line's fill missed after the fill was accepted. It parked on a freed MSHR and was never replayed (a wave counter stuck above zero), or fetched the line again into the other way.
+     - A miss compares with every MSHR and with fills in the tag and compare stages. An MSHR retires only when no lookup in those stages can still match it.
+     - pipeline model (no lost request, no line in both ways); bench runs with misses
+   * - 3
+     - high
+     - With fills first, three fills to one set landed back to back while the response queue was full, and the third evicted the first before its parked requests replayed. Nothing bounded the refetches.
+     - The victim is never a way whose fill still has parked requests. A fill whose set has both ways held waits in the return buffer and keeps its credit. Replays compare the tags again.
+     - pipeline model (progress); bench run with same-set misses under back-pressure
+   * - 4
+     - high
+     - Invalidate-all cleared the valid bits while an old fill was in flight. The fill then set valid, and a later wave was preloaded with the old descriptor.
+     - Invalidate-all stops new lookups, waits for every MSHR to retire and every fill write buffer to empty, then clears valid. STATUS reads busy until then.
+     - message model; bench run test=invalidate
+   * - 5
+     - high
+     - The block pulsed its two initial fill credits after reset. A partner that left reset one cycle later dropped them, halving fill bandwidth or stopping fills.
+     - Both sides leave reset holding two credits. A credit returns only when a buffer entry leaves.
+     - bench run test=core_reset (fill request in the first cycle after a core reset)
+   * - 6
+     - high
+     - The top had one scan input and output, so about 19,000 flops formed one chain against the 250-flop limit.
+     - Scan ports are buses of one bit a chain, fixed after trial synthesis. Bank chains stop at 248 flops.
+     - scan shift simulation of every chain; floorplan and scan check in CI
+   * - 7
+     - high
+     - The bank's outline assumed 0.12 um2 a cell. With at least 3,850 flops, mostly 0.36 um2 scan flops, the first outline came to 55% and left the top a 7 um strip for the crossbar.
+     - Sizes are taken from 0.14 um2 a cell: a bank of about 136 x 91 um and a top of about 430 x 215 um with a north strip of at least 20 um.
+     - utilization check on the placed design
+   * - 8
+     - medium
+     - An L2 fill error had nowhere to be stored, so a bad line was installed as good data or refetched without end.
+     - A fill with an error is installed with poisoned check bits, which decode as uncorrectable. Every read returns err and is counted apart.
+     - bench run test=errors
+   * - 9
+     - medium
+     - The clock budget gave 200 ps inside a partition, where a bank's tree of about 4,500 sinks takes 220 to 260 ps at SS, and 100 ps to the divider, whose clock-to-output, mux and tree take about 200 ps.
+     - Partition insertion is at most 260 ps, the top's at most 320 ps to partition clock pins, and the divider is tapped near the root.
+     - insertion and skew script on flat timing
+   * - 10
+     - medium
+     - Revision B's hold needed a recirculation mux on about 190 flops, because ASAP7 has no enable flop. With the compare, that was about 260 cells, over the 200 allowed.
+     - The request, tag and compare registers are clock-gated by stage valid in revision A, and revision B holds them through those enables.
+     - ECO script, with its count of added and moved cells
+   * - 11
+     - medium
+     - The hit latency was counted as 7 cycles, but preload valid first shows in cycle 8.
+     - The plan counts 8 cycles and one spare stage.
+     - FIGURE hit_latency_cycles
+   * - 12
+     - medium
+     - Launch preloads come one map entry a cycle on one lane, so they reach 8 dwords a cycle, not 16.
+     - No change to the design. The throughput figure is measured with two scalar-load streams that hit in different banks.
+     - FIGURE hit_dwords_per_cycle
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 13
+     - high
+     - A tag stored with a flipped bit made every parked replay miss. Each matched its retiring MSHR and replayed again, three replays kept the MSHR from retiring, and the bank stopped serving.
+     - An MSHR retires two cycles after its fill's tag write. Only lookups that read the tags before that write replay on it, and a later miss allocates a new MSHR and fetches the line again.
+     - bench run test=errors (TAG injection with several loads parked on the line)
+   * - 14
+     - high
+     - In revision B the tag macros read the next lookup's set during the hold cycle, so the held lookup compared against another set and could return another line's data with err 0.
+     - Revision B also drops the tag macros' chip select in the hold cycle.
+     - ECO bench run of revision B with two lines of one tag in different sets, back to back
+   * - 15
+     - high
+     - A fifth miss with all four MSHRs busy, or a ninth lookup parking on one line, had nowhere to go, and the lookups behind it were lost.
+     - A bank accepts a lookup only while its miss queue has an entry for every lookup in flight. A miss without an MSHR parks and replays when one retires.
+     - bench runs test=random and test=same_set (streams of misses to many lines of one bank)
+   * - 16
+     - medium
+     - Revision B's hold is known about 500 ps into the cycle, too late to reach the top's lane registers or the port readies in the same cycle.
+     - Each lane and the fill bus enter the bank through a one-entry skid register, and the bank's ready outputs come from registers in both revisions.
+     - partition timing of both revisions
+   * - 17
+     - medium
+     - A poison pattern XORed into the check bits could be turned into a correctable syndrome by a single-bit upset, so a poisoned line read back as good.
+     - Poison is a flop per line, and the check bits are written as for any line.
+     - bench run test=errors (poison together with DATA and CHECK injection)
+   * - 18
+     - medium
+     - The divider flop had no workable reset: the core reset stopped the control clock, so STATUS could not be read during a core reset, and the control reset stopped its own clock.
+     - The divider runs through either reset alone and is initialized only while both resets are asserted. ctrl_clk_out toggles during either reset alone.
+     - bench run test=core_reset (STATUS read during a core reset)
+   * - 19
+     - medium
+     - A divider tapped at the root clocked the control registers 200 to 300 ps before the core registers, which cost hold padding on every control-to-core path and broke shift between the domains.
+     - The tap is chosen so that the control registers arrive within the core skew window, at most 714 ps.
+     - insertion and skew script
+   * - 20
+     - medium
+     - The output budgets were read against the clock port, where the registers' insertion alone used most of them.
+     - Port budgets count from the mean clock arrival at the port registers, as the sign-off timing does.
+     - sign-off timing (port budgets)
+   * - 21
+     - medium
+     - launch_req_ready depended on the request's count, a path of about 180 ps through the walker's boundary twice.
+     - launch_req_ready depends on the block's state only. An accepted request waits inside until a slot and entries are free.
+     - bench run test=launch (back-pressure on launches)
+   * - 22
+     - medium
+     - An error-injection arm in the control domain was cleared by a one-cycle core pulse that the control clock could miss, and two fills in successive core cycles could both be injected.
+     - The armed bits live in the core domain and are cleared by their first use.
+     - bench run test=errors (injection with back-to-back fills)
+   * - 23
+     - medium
+     - A synchronously reset ready register stays high for the edges after the reset falls, so the interface's promise of no transfer during reset could not hold.
+     - The interface counts the reset window from the third clock edge after the reset falls.
+     - bench runs test=core_reset and test=ctrl_reset
+   * - 24
+     - medium
+     - A STATUS read issued in the cycle of the invalidate's write response could still read not busy.
+     - The B response waits until BUSY is set.
+     - bench run test=invalidate
+   * - 25
+     - medium
+     - The interface ordered grants by readiness, which the ports cannot observe, while the plan released by age.
+     - Grants come in no fixed order and are matched with launches by tag. The age matrix stays an internal fairness rule.
+     - bench run test=launch
+   * - 26
+     - medium
+     - A table response at the head of a full response queue waited on the walker, whose next lookup waited on room in that queue.
+     - The walker issues a table read only with room reserved for its response.
+     - bench run test=launch with preload back-pressure
+   * - 27
+     - low
+     - A TAG flip could be counted twice by two lookups that read the tag before its valid bit was cleared.
+     - A tag error counts only while the way is still valid.
+     - bench run test=errors
+   * - 28
+     - low
+     - Gated stage registers would miss shift edges.
+     - Every clock gate's test enable is scan_en.
+     - scan shift simulation
+   * - 29
+     - low
+     - Mirrored copies cannot face both the north crossbar and the east fill port.
+     - The floorplan places the copies as the floorplan document derives, and routes the far banks' responses and fill bus over the near ones on M7.
+     - top floorplan
+   * - 30
+     - low
+     - Counter and error-address outcomes were open for collisions, holds, ties, reset and clear against increment.
+     - The interface gives each: a collided lookup counts as a hit, ties go to the lowest bank and the later stage, ERR_ADDR resets to 0, clear wins.
+     - bench runs test=errors and test=replay
+   * - 31
+     - low
+     - A wave slot was freed when the grant was raised, so a 33rd wave could be accepted while a grant waited.
+     - Slots and entries are freed at the grant handshake.
+     - bench run test=launch (grant back-pressure)
+   * - 32
+     - low
+     - An entry whose SGPRs run past 127 had no defined second preload.
+     - SGPR numbers wrap modulo 128.
+     - bench run test=launch
+   * - 33
+     - low
+     - After a revision A collision the replayed lookup was no longer parked, so a fill to the same set could evict its line and the replay refetched it, possibly without end.
+     - The way stays held until every request of the fill, the replayed one included, has completed.
+     - pipeline model (progress)
+   * - 34
+     - medium
+     - With the control clock taken from a divider flop, control registers in simulation sampled core registers a delta after the shared edge and saw their new values, where silicon sees the old ones: simulation and silicon differed by one core cycle on every core-to-control transfer.
+     - The control clock is a gated branch of the core clock: the divider register drives a clock gate's enable, and test_mode its test enable.
+     - bench runs test=registers and test=errors; gate-level simulation
