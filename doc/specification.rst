@@ -233,7 +233,7 @@ A bank core is 3:2 at 52% utilization. Its two data macros sit against the west 
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2% inside a partition from its pins, and 1% in the top from its M7 straps to the partition pins. For the drop, each 64x256 macro draws 2.5 mW and every other macro 1 mW.
 
-The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), split into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any partition clock pin. Skew is at most 100 ps flat across partitions. The divider register is tapped from the trunk early enough for its clock-to-output, the test mux and the control tree (about 200 ps) to reach the control registers within 714 ps, and late enough that they arrive within the core skew window, which keeps hold between the two domains cheap. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
+The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), split into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any partition clock pin. Skew is at most 100 ps flat across partitions. The divider register is tapped from the trunk early enough for its clock-to-output, the clock gate and the control tree (about 200 ps) to reach the control registers within 714 ps, and late enough that they arrive within the core skew window, which keeps hold between the two domains cheap. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
 
 Scan
 ----
