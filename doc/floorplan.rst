@@ -1,0 +1,252 @@
+Floorplan
+=========
+
+The layout is built bottom up. The bank is hardened once and placed four
+times, the walker once, and the top joins them with its own logic in the
+strips around them. Every outline below is computed by the floorplan script
+of its level (``flow/<level>.floorplan.tcl``) from the synthesized netlist and
+the macro and partition views, so the sizes follow the RTL. The figures in
+this document are those of the current build, and they move a little with
+every synthesis.
+
+You run a level's floorplan with ``make floorplan-<level>``. The scripts find
+macros and partitions by their master's name and sort them by instance name,
+so no coordinate is typed in for any instance.
+
+Bank
+----
+
+Outline
+~~~~~~~
+
+The core is sized at 52% utilization and a 3:2 aspect. The cell area counts
+every flop at the size of its scan twin (SDFHx1 is 0.36 um2 against 0.29 um2
+for DFFHQNx1), because the scan swap comes after the floorplan. The five
+macros add 3,483 um2.
+
+============================  ===================
+Cells with scan                3,125 um2
+Macros                         3,482 um2
+Core (3:2, 52%)                138.13 x 92.34 um
+Die (0.54 um margin)           139.21 x 93.42 um
+============================  ===================
+
+The script never makes the core smaller than the macros and their channels
+need: two data macros, two tag macros and the check macro side by side with
+four 10 um channels (127 um), and a data macro above the check macro with one
+channel (87 um high). Both limits are below the size that the netlist asks
+for today.
+
+Macros
+~~~~~~
+
+The two data macros (fakeram7_64x256, 33.25 x 46.8 um) sit against the west
+and east edges, flush with the north edge of the core. All their pins lie on
+the left edge on M4, with read data at the bottom, write data in the middle
+and address, chip select and clock at the top. The west macro is turned by
+180 degrees and the east macro mirrored about the x axis. Both pin edges then
+face the centre, the read data ends near the north edge, where the response
+queue and the response pins are, and the address pins end at the bottom of the
+macros, in the middle of the bank's height.
+
+The tag macros (fakeram_32x46) stand one 10 um channel in from the data
+macros, centred on the height of the data macros' address pins, with their
+pins towards the centre. The compare and way select between them therefore
+reach the data macros' address pins over about 10 um. The check macro
+(fakeregfile_64x64) stands in the middle, one channel below the data line,
+with its pins facing west. The centre channel between the data macros holds
+the compare, correct, align and response logic. The south half of the core
+holds the request registers, the fill staging and encode, the MSHRs and the
+miss queue, next to the request and fill pins.
+
+Each macro is moved up and to the right by less than one track until its
+pins sit on the M4 tracks, so that the router reaches them without jogs. A
+2 um halo round each macro is a hard placement blockage, and the rows are
+cut at the same halo, with taps along the short rows beside the macros.
+
+Room for the late change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside each data macro's chip select and address pins a 12 x 8 um area is
+kept at 40% density during global placement. The two areas take about 60 um2
+of new cells, which is twice what 200 cells need on average. The blockage is
+removed before legalization, because taps lie under it, so later steps may
+still use the room for repair cells.
+
+Pins
+~~~~
+
+========  ===========================================================  ===============================
+Edge      Ports                                                        Faces at the top
+========  ===========================================================  ===============================
+North     ``resp_*``, ``req_*``                                        north strip (upper row) or
+                                                                       south strip (lower row)
+South     ``fill_*``, ``fill_req_*``, ``inv_*``, ``inject_*``,         middle channel
+          ``event_*``
+West      ``done_*``, ``clk``, ``rst_n``, test and scan                walker column or the channel
+                                                                       between the bank columns
+========  ===========================================================  ===============================
+
+The split follows the top's routing. Over a bank the top has only M7, which
+runs upright, so every bus that crosses the top sideways must run in a
+channel or strip. The fill bus is shared by all four banks, so one run of it
+along the middle channel serves them all. The middle channel is 12 um wide
+and gives about 440 horizontal tracks on M4 and M6 and some 250 on M2 between
+the rails, against 517 fill wires, so nothing else may cross it. The request
+lanes and the responses therefore use the north and south strips. In the
+first top run the request lanes to the east banks also ran through the middle
+channel, and global routing overflowed there.
+
+West pins stay below the west data macro, so that none is reached over a
+macro. Horizontal pins are on M4 and vertical pins on M5, at least two tracks
+apart.
+
+Walker
+------
+
+The walker's core is square at 54%:
+
+============================  ===================
+Cells with scan                1,789 um2
+Macros                         515 um2
+Core (1:1, 54%)                65.34 x 65.34 um
+Die (0.54 um margin)           66.42 x 66.42 um
+============================  ===================
+
+Both register files sit 1.35 um below the north edge, a third of the width in
+from either side. A register file blocks every horizontal layer that the
+walker routes on (M2 and M4), so the gap above it is kept free of rows as a
+channel for the wires that cross it. The wave records (fakeregfile_64x64) are mirrored so that
+their pins face east, the preload map (fakeregfile_128x64) is upright with its
+pins facing west, and the launch gate's logic fills the space between and
+below them. Launch request and grant pins are on the west edge, next to the
+top's launch pins. The bank lane, table responses, completions and preload
+acknowledges are on the east edge, towards the banks. Clock, reset and scan
+pins are on the south edge, towards the clock corner.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top's height is set by the banks. From south to north come the south
+strip of 14 um, which carries the lower row's request lanes (219 wires, about
+6 um of tracks), the lower bank row, a 12 um channel for the fill bus, the
+upper bank row and the north strip of 36 um. The north strip holds the return
+crossbar and the preload registers, the upper row's request lanes and the
+responses of all four banks on their way to the crossbar (four times 286
+wires, of which at most about 600 pass any one point). The height is the sum plus a 2.16 um core margin at each edge, and the
+width is twice the height. From west to east, the walker column, a 12 um
+channel, two bank columns with a 12 um channel between them and a 12 um
+channel after them leave the east strip for the fill port.
+
+=================================  ==================
+Die                                see the run table
+Channels between partitions        12 um (limit 12)
+North strip                        36 um (at least 20)
+South strip                        14 um
+East strip                         the rest of the width
+=================================  ==================
+
+The channels between partitions are covered by soft placement blockages, so
+that the global placer leaves them to the wires and only repair buffers are
+put there.
+
+Partitions
+~~~~~~~~~~
+
+The banks form a 2 x 2 array. The upper row is upright, so its response
+pins face the north strip, where the return crossbar and preload registers
+are, and its south pins face the middle channel. The lower row is mirrored
+about the x axis, so its south pins face the same middle channel, and one run
+of the fill bus along that channel serves all four banks. The lower
+row's responses leave from its south side and reach the north strip on M7,
+which is the top's only layer over a bank and runs upright. The walker stands at the
+west edge, centred in height, beside the launch and scalar load pins, with
+the request crossbar above it and the clock divider, reset synchronizers and
+control registers in the southwest corner below it.
+
+Each partition is moved by less than one track so that its M4 and M5 pins
+sit on the top's tracks in either orientation.
+
+Pins
+~~~~
+
+======  ===================================================================
+Edge    Ports
+======  ===================================================================
+West    ``launch_*``, ``sload0_*``, ``sload1_*``
+North   ``preload0_*``, ``preload1_*``
+East    ``fill_*``
+South   ``clk`` at the southwest corner (3 to 6 um from it), ``axi_*``,
+        ``ctrl_clk_out``, resets, ``test_mode``, ``scan_en``, ``scan_*``
+======  ===================================================================
+
+The top's pins are on M6 across and M7 upright, above the partitions' layers.
+
+Power grid
+----------
+
+============  ===========================================  =====================
+Level         Straps                                       Pins
+============  ===========================================  =====================
+Bank          M1 and M2 rails, M5 every 5.4 um, M6 every      M6
+              5.4 um
+Walker        M1 and M2 rails, M5 every 2.7 um                M5
+Top           M1 and M2 rails, M5 and M6 every 5.4 um in      M7
+              its own areas, M7 (0.544 um) every 10.8 um
+============  ===========================================  =====================
+
+The macros' supply pins are M4 lines, which join the M5 straps above them.
+Over a bank the top has only M7, whose straps join the bank's M6 pins with
+vias 0.34 um apart along the strap (the default 34 nm breaks the V6 spacing
+rule). Over the walker the top's M6 straps join its M5 pins.
+
+The static drop limit of 3% a rail is shared: 2% inside a partition, counted
+from its pins, and 1% in the top, from its M7 straps to the partitions' pins.
+For the drop the data macros count 2.5 mW each and every other macro 1 mW.
+
+Clock
+-----
+
+The core clock enters at the southwest corner. Its insertion delay is split
+into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any
+partition clock pin, against 595 ps in all. The control clock comes from a
+clock gate that passes every second pulse and is tapped from the trunk near
+the root, so that the gate, its enable flop and the control tree fit within
+714 ps. Skew is held to 100 ps across the partitions. The top's tree takes
+each partition's clock pin as a sink with the partition's own latency, which
+its timing view carries.
+
+Inside a partition the tree uses SLVT buffers and is bounded to 60 ps of
+skew. The memories' clock pins are taken off the clock before the tree is
+built, because the tree builder would balance them on a macro tree of their
+own, early against the flops. Each is then driven through a buffer of its
+own beside the pin, from the input of the nearest register leaf buffer, so
+that it sees about the latency of the flops around it.
+
+Port budgets of the partitions
+------------------------------
+
+A partition's port budget is the part of the cycle that the top takes. Every
+bank port meets a register of the top's, and most walker ports do too. The
+top's side of such a path is its register (about 50 ps clock to output at the
+slow corner) and a buffered wire of up to 300 um (about 200 ps), or a wire and
+a few gates of the crossbar, a mux and the setup of the register at the end.
+
+==========================================  ==========================  ========
+Port                                        Top's share                 Delay
+==========================================  ==========================  ========
+Bank and walker inputs from a top register  35% of 909 ps               318 ps
+Bank and walker outputs to a top register   40% of 909 ps               364 ps
+Walker ``launch_req_*`` and its ready       top budget 350 ps + 30 ps   380 ps
+Walker ``launch_grant_*`` and its ready     top budget 400 ps + 30 ps   430 ps
+==========================================  ==========================  ========
+
+The launch ports run from the top's west pins straight to the walker, which
+stands against the west edge, so the walker takes the top's own budget and
+30 ps for the wire in between. Every budget is counted from the mean clock
+arrival at the partition's registers. The minimum delay is 0 at every port,
+so that each partition repairs hold against a top register clocked at its own
+mean arrival.

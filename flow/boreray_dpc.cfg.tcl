@@ -1,0 +1,78 @@
+# Top settings
+set design boreray_dpc
+set macro_masters {}
+set block_masters {dpc_bank dpc_walker}
+set block_lefs [lmap block $block_masters { format build/%s/views/%s.lef $block $block }]
+set block_libs [lmap block $block_masters { format build/%s/views/%s_%%s.lib $block $block }]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Floorplan: 2:1, channels between partitions, strips for the top's own logic
+set core_margin 2.16
+set channel 12.0
+set north_strip 36.0
+set south_strip 14.0
+set macro_halo 1.0
+
+# Routing and pins
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set pin_hor_layer M6
+set pin_ver_layer M7
+set power_pin_layer M7
+
+# Placement
+set place_density 0.50
+set tap_distance 25
+
+# Scan: one chain for each scan port that the RTL leaves free
+set scan_chain_limit 250
+
+# Clock tree in SLVT buffers, which keep the insertion within its budget
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_max_skew 60
+
+# Power grid: rails and M5/M6 straps in the top's own areas, M7 straps over everything
+set power_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.192 10.8 1.0}
+}
+set power_connects {
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 -cut_pitch {0.34 0.08}}
+}
+
+# Join the partitions' pins to the straps that cross them: the banks' M6 to M7, the walker's M5 to M6
+proc level_macro_grids {} {
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells dpc_bank
+  add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+  define_pdn_grid -name walker -voltage_domains CORE -macro -cells dpc_walker
+  add_pdn_connect -grid walker -layers {M5 M6}
+}
+
+# Power of each partition for the static drop, in watts, from its own finished run
+set block_power {}
+foreach block $block_masters {
+  set power_file [open build/$block/reports/10_finish.power.txt]
+  regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} [read $power_file] -> watts
+  close $power_file
+  dict set block_power $block $watts
+}
+
+# Repair margins
+set setup_margin 10
+set hold_margin 5
+
+# Global route
+set route_adjustments {
+  {M2 0.45}
+  {M3 0.30}
+  {M4 0.20}
+  {M5 0.15}
+  {M6 0.15}
+  {M7 0.15}
+}

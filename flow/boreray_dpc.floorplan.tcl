@@ -1,0 +1,63 @@
+# Top outline, partitions and pins
+set db [ord::get_db]
+set bank_master [$db findMaster dpc_bank]
+set walker_master [$db findMaster dpc_walker]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set walker_width [expr {[$walker_master getWidth] / double($dbu)}]
+set walker_height [expr {[$walker_master getHeight] / double($dbu)}]
+
+# Height from the two bank rows, their channel and the strips; width from 2:1
+set core_height [snap [expr {$south_strip + 2 * $bank_height + $channel + $north_strip}] [expr {2 * $row_height}]]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [snap [expr {2 * $die_height}] [expr {2 * $site_width}]]
+set core_width [expr {$die_width - 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set core_left $core_margin
+set core_bottom $core_margin
+set east_strip [expr {$core_width - $walker_width - 2 * $channel - 2 * $bank_width}]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, east strip [format %.1f $east_strip] um, north strip [format %.1f $north_strip] um"
+if {$east_strip < 20.0} { error "floorplan: the east strip for the fill port is under 20 um" }
+
+# Banks in a 2 x 2 array: the upper row upright, the lower row mirrored, so that both rows face the middle
+# channel with the fill bus. The upper row's responses and request lanes face the north strip, the lower
+# row's the south strip
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dpc_bank"} continue
+  set inst
+}]]
+set bank_left [expr {$core_left + $walker_width + $channel}]
+set lower_y [expr {$core_bottom + $south_strip}]
+set upper_y [expr {$lower_y + $bank_height + $channel}]
+foreach inst $banks column {0 1 0 1} y [list $lower_y $lower_y $upper_y $upper_y] orientation {MX MX R0 R0} {
+  place_on_grid $inst [expr {$bank_left + $column * ($bank_width + $channel)}] $y $orientation
+}
+
+# Keep the top's logic out of the channels, which its wires need, but let repair buffers in
+proc soft_blockage {x0 y0 x1 y1} {
+  set box [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  $box setSoft
+}
+set bank_right [expr {$bank_left + 2 * $bank_width + $channel}]
+set rows_top [expr {$upper_y + $bank_height}]
+soft_blockage $bank_left [expr {$lower_y + $bank_height}] $bank_right $upper_y
+soft_blockage [expr {$bank_left + $bank_width}] $lower_y [expr {$bank_left + $bank_width + $channel}] $rows_top
+soft_blockage [expr {$bank_left - $channel}] $lower_y $bank_left $rows_top
+soft_blockage $bank_right $lower_y [expr {$bank_right + $channel}] $rows_top
+
+# Walker at the west edge, above the clock and control corner, beside the launch and scalar load pins
+set walker [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne "dpc_walker"} continue; set inst }] 0]
+set walker_y [expr {$core_bottom + ($core_height - $walker_height) / 2.0}]
+place_on_grid $walker $core_left $walker_y R0
+
+# Pins: launch and scalar loads west, preload north, fill east, clock at the southwest corner, the rest south
+set_io_pin_constraint -region left:20-[expr {$die_height - 20.0}] -pin_names [get_ports {launch_* sload0_* sload1_*}]
+set_io_pin_constraint -region top:[expr {$bank_left}]-[expr {$die_width - 20.0}] -pin_names [get_ports {preload0_* preload1_*}]
+set_io_pin_constraint -region right:10-[expr {$die_height - 10.0}] -pin_names [get_ports {fill_*}]
+set_io_pin_constraint -region bottom:3-6 -pin_names [get_ports clk]
+set_io_pin_constraint -region bottom:8-[expr {$die_width - 10.0}] -pin_names [get_ports {axi_* ctrl_clk_out core_rst_n ctrl_rst_n test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,65 @@
+# GDS merge of a routed DEF
+#
+# Run as: klayout -zz -rd def_file=.. -rd out_file=.. -rd tech_file=.. -rd lef_files=".." \
+#         -rd gds_files=".." -rd allow_empty=REGEX -rd top=NAME -r flow/gds_merge.py
+import re
+import sys
+
+import pya
+
+lef_list = lef_files.split()
+gds_list = gds_files.split()
+empty_allowed = re.compile(allow_empty) if allow_empty else None
+
+# Read the DEF with the platform's layer map and the LEF views
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_list
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+layout = pya.Layout()
+layout.read(def_file, options)
+print(f"gds: read {def_file}")
+
+# Fill each cell from the GDS files, the first file that has it
+filled = set()
+for path in gds_list:
+    source = pya.Layout()
+    source.read(path)
+    for cell in source.each_cell():
+        name = cell.name
+        if name in filled or not layout.has_cell(name):
+            continue
+        target = layout.cell(name)
+        if target.cell_index() == layout.cell(top).cell_index():
+            continue
+        target.clear()
+        target.copy_tree(cell)
+        filled.add(name)
+    print(f"gds: {path} gave {len(filled)} cells so far")
+
+# Every macro of the LEF views that the top places must have a layout, unless it may stay empty
+macros = set()
+for path in lef_list:
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macros.add(words[1])
+missing = []
+top_cell = layout.cell(top)
+for index in top_cell.each_child_cell():
+    name = layout.cell(index).name
+    if name in filled or name not in macros:
+        continue
+    if empty_allowed and empty_allowed.fullmatch(name):
+        print(f"gds: {name} has no GDS and keeps its LEF view")
+        continue
+    missing.append(name)
+if missing:
+    print("gds: no layout for " + " ".join(sorted(missing)[:20]), file=sys.stderr)
+    sys.exit(1)
+
+layout.write(out_file)
+print(f"gds: wrote {out_file}")

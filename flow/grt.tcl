@@ -1,0 +1,25 @@
+# Global route stage
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage 07_cts
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach adjustment $route_adjustments {
+  set_global_routing_layer_adjustment {*}$adjustment
+}
+
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/08_grt.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Repair on routed estimates, then route the touched nets again
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete -force $build/reports/08_grt.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/08_grt.congestion.rpt -allow_congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 08_grt
+write_db $build/08_grt.odb

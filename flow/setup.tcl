@@ -1,0 +1,89 @@
+# Shared set-up of every stage
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set library_dir $platform/lib/NLDM
+set ::clock_tree_built 0
+source flow/$level.cfg.tcl
+
+# Read technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+
+# Read the slow and fast corners, macros' views in both, or the one corner of a view
+set corners {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [dict filter {slow SS typical TT fast FF} key $::env(VIEW_CORNER)]
+}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $library_dir/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $library_dir/$master.lib
+  }
+  foreach block $block_libs {
+    read_liberty -corner $corner [format $block [string tolower $tag]]
+  }
+}
+
+# Bar cells without a scan twin, latches and the smallest drives
+set_dont_use $dont_use_cells
+
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  # Estimate clock wires on M5 rather than the platform's average, which is close to twice as resistive
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+  read_sdc constraints/$::level.flow.sdc
+
+  # Test mode and scan enable are static in both modes, and sign-off holds them by case analysis,
+  # so the flow drops their setup at the core clock and keeps their hold
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+}
+
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  set_wire_values
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc report_stage {name} {
+  set reports $::build/reports
+  file mkdir $reports
+  report_tns > $reports/$name.timing.txt
+  report_wns >> $reports/$name.timing.txt
+  report_worst_slack -max >> $reports/$name.timing.txt
+  report_worst_slack -min >> $reports/$name.timing.txt
+  report_checks -path_delay max -group_path_count 5 -format end >> $reports/$name.timing.txt
+  report_checks -path_delay max -digits 1 >> $reports/$name.timing.txt
+  report_checks -path_delay min -digits 1 >> $reports/$name.timing.txt
+  report_design_area >> $reports/$name.timing.txt
+  puts "$name: wns [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+}
