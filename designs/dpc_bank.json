@@ -1,0 +1,84 @@
+{
+  "top": "dpc_bank",
+  "files": [
+    "rtl/dpc_pkg.sv",
+    "rtl/dpc_clock_*.sv",
+    "rtl/dpc_sram_*.sv",
+    "rtl/dpc_rf_64x64.sv",
+    "rtl/dpc_secded_*.sv",
+    "rtl/dpc_bank_*.sv",
+    "rtl/dpc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "boreray_dpc_tb",
+    "instance": "dut.u_bank0",
+    "files": [
+      "rtl/dpc_rf_128x64.sv",
+      "rtl/dpc_gate_*.sv",
+      "rtl/dpc_walker_*.sv",
+      "rtl/dpc_walker.sv",
+      "rtl/dpc_sync.sv",
+      "rtl/dpc_top_*.sv",
+      "rtl/boreray_dpc.sv",
+      "tb/dpc_tb_pkg.sv",
+      "tb/dpc_hold_check.sv",
+      "tb/dpc_axi_master.sv",
+      "tb/dpc_l2_model.sv",
+      "tb/dpc_launch_driver.sv",
+      "tb/dpc_sload_driver.sv",
+      "tb/dpc_ref_model.sv",
+      "tb/boreray_dpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=same_set +seed=2",
+      "+test=launch +seed=3",
+      "+test=mixed +seed=4",
+      "+test=errors +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ctrl_reset +seed=8",
+      "+test=replay +seed=9",
+      "+test=registers +seed=10",
+      "+test=scenarios +seed=11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/dpc_ref_model.sv",
+  "macros": [
+    "fakeram_32x46",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpc_bank.cfg.tcl",
+    "sdc": [
+      "constraints/dpc_bank.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

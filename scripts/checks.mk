@@ -1,0 +1,85 @@
+# Project checks beside the sign-off command
+#
+# Included by the Makefile after tools/tools.mk, which brings the simulator,
+# router and equivalence checker commands from tools/sim.mk.
+
+BUILD ?= build
+CHECK_DIR ?= $(BUILD)/signoff/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CELL_MODELS := $(sort $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+export BUILD CHECK_DIR CELL_MODELS
+
+comma := ,
+
+# Read a key of designs/LEVEL.json, and the level's RTL in its order
+design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
+design_files = $(foreach pattern,$(call design_key,$(1),files),$(sort $(wildcard $(pattern))))
+
+# Chain lists of the top: each bank's, the walker's, then the top's own, at their scan bus offsets
+package_constant = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/dpc_pkg.sv)
+SCAN_BANK := $(call package_constant,SCAN_BANK)
+TOP_CHAIN_LISTS := $(subst $(eval) ,$(comma),$(foreach bank,0 1 2 3,$(BUILD)/dpc_bank/scan_chains.tsv:$(shell expr $(bank) \* $(SCAN_BANK))) \
+  $(BUILD)/dpc_walker/scan_chains.tsv:$(shell expr 4 \* $(SCAN_BANK)) $(BUILD)/boreray_dpc/scan_chains.tsv:0)
+FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)/boreray_dpc/final.v
+
+.PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
+  check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
+  check-equiv check-cases
+
+# Every check of a whole build, after the sign-off runs of all levels
+checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
+
+# Scan shift through every chain of a final netlist
+check-scan: check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc
+check-scan-dpc_bank check-scan-dpc_walker: check-scan-%:
+	bash scripts/scan_shift.sh $* $(BUILD)/$*/scan_chains.tsv $(BUILD)/$*/final.v
+check-scan-boreray_dpc:
+	bash scripts/scan_shift.sh boreray_dpc $(TOP_CHAIN_LISTS) $(FINAL_NETLISTS)
+
+# Control outputs known after reset, on the RTL and on the final netlists
+check-reset:
+	bash scripts/reset_known.sh rtl
+check-reset-netlist:
+	RESET_KNOWN_NAME=final bash scripts/reset_known.sh $(FINAL_NETLISTS)
+
+# Flat timing, and clock insertion and skew, from the sign-off runs of every level
+check-flat:
+	bash scripts/flat_timing.sh
+check-clock:
+	bash scripts/clock_tree.sh
+
+# Floorplan and scan targets of a placed level
+check-floorplan: check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc
+check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc: check-floorplan-%:
+	bash scripts/floorplan_check.sh $*
+
+# The bank after global placement, scan stitched, equal to its RTL
+check-equiv:
+	$(call run_equiv,dpc_bank,05_place)
+
+# Each check once on its bad input: every one of these must fail
+CASES := tests/cases
+CASE_DIR := $(CHECK_DIR)/cases
+check-cases:
+	@rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)
+	@echo "== scan shift on a chain listed one flop short"
+	! CHECK_DIR=$(CASE_DIR) bash scripts/scan_shift.sh scan_toy $(CASES)/scan_shift/short_chain.tsv $(CASES)/scan_shift/scan_toy.v
+	@echo "== reset check on a ready that no reset sets"
+	! CHECK_DIR=$(CASE_DIR) bash scripts/reset_known.sh $(CASES)/reset_known/unreset_ready.sv
+	@echo "== flat timing and clock tree on a top with a long trunk to two banks"
+	@cp -r $(CASES)/flat_hierarchy $(CASE_DIR)/flat
+	@for level in dpc_bank dpc_walker boreray_dpc; do \
+	  mkdir -p $(CASE_DIR)/flat/$$level/parasitics; \
+	  for corner in SS FF; do \
+	    printf '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*DATE "0"\n*VENDOR "none"\n*PROGRAM "none"\n*VERSION "0"\n*DESIGN_FLOW "NAME_SCOPE LOCAL"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 UH\n\n*D_NET %s 1.0\n*CONN\n*I %s O\n*CAP\n1 %s 1.0\n*END\n' \
+	      $$level $$( [ $$level = boreray_dpc ] && echo trunk_1 || echo clk_1 ) \
+	      $$( [ $$level = boreray_dpc ] && echo trunk_buffer_1:Y || echo clock_1:Y ) \
+	      $$( [ $$level = boreray_dpc ] && echo trunk_buffer_1:Y || echo clock_1:Y ) > $(CASE_DIR)/flat/$$level/parasitics/$$corner.spef; \
+	  done; \
+	done
+	! CHECK_DIR=$(CASE_DIR) SIGNOFF_OUT=$(CASE_DIR)/flat FLAT_CONSTRAINTS=$(CASE_DIR)/flat/constraints bash scripts/flat_timing.sh
+	! CHECK_DIR=$(CASE_DIR) SIGNOFF_OUT=$(CASE_DIR)/flat FLAT_CONSTRAINTS=$(CASE_DIR)/flat/constraints bash scripts/clock_tree.sh
+	@echo "== floorplan check of the placed bank against settings that break the targets"
+	! CHECK_DIR=$(CASE_DIR) bash scripts/floorplan_check.sh dpc_bank $(BUILD)/dpc_bank/05_place.odb \
+	  $(BUILD)/dpc_bank/scan_chains.tsv $(CASES)/floorplan/wrong_settings.cfg.tcl
+	@echo "check-cases: every check failed on its bad input"
