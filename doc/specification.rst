@@ -137,7 +137,7 @@ The walker issues a table read only while it has room reserved for its response,
 Top
 ---
 
-The request crossbar registers both scalar loads and the walker's lane at the west edge and delivers each to the bank of its address. The return crossbar takes each bank's response queue to preload port 0, preload port 1 or the walker, round-robin per destination, and the preload outputs are registered at the north edge. The fill port registers fill requests at the east edge and holds the two-entry return buffer there. The fill bus to the four banks carries 512 data bits, the MSHR number and the error bit, with one valid and one ready per bank.
+The request crossbar registers both scalar loads and the walker's lane at the west edge and delivers each to the bank of its address. The return crossbar takes each bank's response queue to preload port 0, preload port 1 or the walker, round-robin per destination, and the preload outputs are registered at the north edge. Each bank's response enters the crossbar through a one-entry bypass register, whose emptiness is the bank's registered ready, so no path runs from a bank's outputs back into a bank in one cycle. An uncontended response passes straight through, which keeps the latency and the throughput. The fill port registers fill requests at the east edge and holds the two-entry return buffer there. The fill bus to the four banks carries 512 data bits, the MSHR number and the error bit, with one valid and one ready per bank.
 
 The AXI4-Lite slave and its registers run on the control clock. Transfers between the core and control clocks are synchronous, because the control clock is divided from the core clock.
 
@@ -170,7 +170,7 @@ Clocks, resets and modes
 
 No clock is asynchronous to another. The control clock is a gated branch of the core clock rather than the output of a divider flop, so both domains see each shared edge in the same simulation step and simulation agrees with silicon on every transfer between them. The divider register drives the gate's enable. Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Hold is met at the fast corner too. The modes are ``func`` and ``shift``. In shift mode ``test_mode`` drives the test enable of the control clock gate, which then passes the undivided clock, so every chain shifts on ``scan_clk``.
 
-``core_rst_n`` and ``ctrl_rst_n`` are asynchronous inputs, each with its own two-flop synchronizer. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The fill link partner shares the core reset.
+``core_rst_n`` and ``ctrl_rst_n`` are asynchronous inputs, each with its own two-flop synchronizer. The synchronized core reset goes through one more register for each partition and for the top's own logic, so that no reset wire crosses the die in one cycle. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The fill link partner shares the core reset.
 
 Port budgets
 ------------
@@ -238,7 +238,7 @@ The core clock enters at the southwest corner from the spine tap beside the sequ
 Scan
 ----
 
-Scan chains hold at most 250 flops. Every clock gate's test enable is ``scan_en``, so gated registers shift. Each partition has its own chains and scan port buses, and the top connects them, with its own chains, to its ``scan_in`` and ``scan_out`` buses. A bank has 28 chains, the walker 12 and the top 16 of its own, 140 in all. Trial synthesis gave a bank about 5,300 flops before its input skid registers, so 28 chains of at most 248 leave room for about 6,900. Bank chains stop at 248 flops, so that revision B's two flops can join existing chains. The bank's placement leaves room beside the data macros' chip-select logic for the 200 cells of the change.
+Scan chains hold at most 250 flops. Every clock gate's test enable is ``scan_en``, so gated registers shift. Each partition has its own chains and scan port buses, and the top connects them, with its own chains, to its ``scan_in`` and ``scan_out`` buses. A bank has 28 chains, the walker 12 and the top 24 of its own, 148 in all. Trial synthesis gave a bank about 5,300 flops before its input skid registers, so 28 chains of at most 248 leave room for about 6,900. Bank chains stop at 248 flops, so that revision B's two flops can join existing chains. The bank's placement leaves room beside the data macros' chip-select logic for the 200 cells of the change.
 
 Figures
 -------

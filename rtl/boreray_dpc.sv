@@ -99,6 +99,9 @@ module boreray_dpc
 
   // Resets
   logic                               core_rst_sync_n;
+  logic                               core_logic_rst_n;
+  logic [BANKS-1:0]                   bank_rst_n;
+  logic                               walker_rst_n;
   logic                               control_rst_sync_n;
   logic [3:0]                         control_delay_n;
   logic                               control_logic_rst_n;
@@ -212,6 +215,14 @@ module boreray_dpc
     .sync_out (control_rst_sync_n)
   );
 
+  // Give each partition and the top's own core logic a reset flop of its own, so that the flow can place
+  // each beside its loads. Every core flop still leaves reset in the same cycle
+  always_ff @(posedge clk) begin
+    core_logic_rst_n <= core_rst_sync_n;
+    bank_rst_n       <= {BANKS{core_rst_sync_n}};
+    walker_rst_n     <= core_rst_sync_n;
+  end
+
   // Delay the end of the control reset for the AXI ports. The control flops follow the synchronizer,
   // while the ports open from delay stage 3, one control cycle after those flops have left reset
   always_ff @(posedge clk) begin
@@ -239,7 +250,7 @@ module boreray_dpc
   // Request crossbar
   dpc_top_request_xbar u_request_xbar (
     .clk          (clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_logic_rst_n),
     .sload0_valid (sload0_valid),
     .sload0_ready (sload0_ready),
     .sload0_addr  (sload0_addr),
@@ -273,7 +284,7 @@ module boreray_dpc
   // Banks
   dpc_bank u_bank0 (
     .clk                 (clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (bank_rst_n[0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[0*SCAN_BANK +: SCAN_BANK]),
@@ -321,7 +332,7 @@ module boreray_dpc
 
   dpc_bank u_bank1 (
     .clk                 (clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (bank_rst_n[1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[1*SCAN_BANK +: SCAN_BANK]),
@@ -369,7 +380,7 @@ module boreray_dpc
 
   dpc_bank u_bank2 (
     .clk                 (clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (bank_rst_n[2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[2*SCAN_BANK +: SCAN_BANK]),
@@ -417,7 +428,7 @@ module boreray_dpc
 
   dpc_bank u_bank3 (
     .clk                 (clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (bank_rst_n[3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3*SCAN_BANK +: SCAN_BANK]),
@@ -466,7 +477,7 @@ module boreray_dpc
   // Walker and launch gate
   dpc_walker u_walker (
     .clk                (clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (walker_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[BANKS*SCAN_BANK +: SCAN_WALKER]),
@@ -503,7 +514,7 @@ module boreray_dpc
 
   // Register fetch completions on their way to the walker
   always_ff @(posedge clk) begin
-    if (!core_rst_sync_n) begin
+    if (!core_logic_rst_n) begin
       done_valid_q <= '0;
     end else begin
       done_valid_q <= done_valid;
@@ -517,7 +528,7 @@ module boreray_dpc
   // Return crossbar
   dpc_top_return_xbar u_return_xbar (
     .clk           (clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_logic_rst_n),
     .resp_valid    (resp_valid),
     .resp_ready    (resp_ready),
     .resp_kind     (resp_kind),
@@ -562,7 +573,7 @@ module boreray_dpc
   // Fill port
   dpc_top_fill_port u_fill_port (
     .clk             (clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_logic_rst_n),
     .bank_req_valid  (bank_fill_req_valid),
     .bank_req_ready  (bank_fill_req_ready),
     .bank_req_addr   (bank_fill_req_addr),
@@ -588,7 +599,7 @@ module boreray_dpc
   // Invalidate and error injection
   dpc_top_maintenance u_maintenance (
     .clk               (clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (core_logic_rst_n),
     .control_phase     (control_phase),
     .invalidate_write  (invalidate_write),
     .clear_write       (clear_write),
@@ -608,7 +619,7 @@ module boreray_dpc
   // Event counters
   dpc_top_counters u_counters (
     .clk                 (clk),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (core_logic_rst_n),
     .clear               (clear_counters),
     .event_hit           (event_hit),
     .event_miss          (event_miss),
@@ -649,7 +660,7 @@ module boreray_dpc
     .inject_write_arm  (inject_write_arm),
     .inject_write_bank (inject_write_bank),
     .busy              (busy),
-    .core_in_reset     (~core_rst_sync_n),
+    .core_in_reset     (~core_logic_rst_n),
     .armed             (armed),
     .armed_bank        (armed_bank),
     .count             (count),

@@ -9,12 +9,16 @@ module dpc_top_arbiter
   output logic [BANKS-1:0] grant
 );
 
+  logic [1:0] last;
   logic [1:0] first;
   logic [1:0] index;
   logic [1:0] winner;
   logic       found;
 
-  // Search from the bank after the last winner
+  // Search from the bank after the last winner. The winner is stored as is, so that the increment
+  // stays off the late path from the bank responses
+  assign first = last + 2'd1;
+
   always_comb begin
     grant  = '0;
     winner = first;
@@ -31,9 +35,9 @@ module dpc_top_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= '0;
+      last <= 2'(BANKS - 1);
     end else if (advance) begin
-      first <= winner + 2'd1;
+      last <= winner;
     end
   end
 

@@ -40,6 +40,10 @@ module dpc_top_return_xbar
   localparam int WALKER    = 2;
   localparam int PAYLOAD_W = 1 + 1 + META_W + 8 + HALF_BITS;
 
+  logic [BANKS-1:0]                  offer_valid;
+  logic [BANKS-1:0]                  offer_taken;
+  logic [BANKS-1:0][1:0]             offer_dest;
+  logic [BANKS-1:0][PAYLOAD_W-1:0]   offer_payload;
   logic [TARGETS-1:0][BANKS-1:0]     request;
   logic [TARGETS-1:0][BANKS-1:0]     grant;
   logic [TARGETS-1:0]                open;
@@ -53,12 +57,27 @@ module dpc_top_return_xbar
   logic                              walker_err_q;
   logic                              walker_valid_q;
 
-  // Sort bank responses by target
+  // Break the ready loop to each bank with a bypass skid entry
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    dpc_top_response_skid #(.WIDTH(2 + PAYLOAD_W)) u_skid (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .bank_valid    (resp_valid[bank]),
+      .bank_ready    (resp_ready[bank]),
+      .bank_payload  ({resp_dest[bank], resp_kind[bank] == KIND_PRELOAD, resp_err[bank], resp_meta[bank],
+                       resp_mask[bank], resp_data[bank]}),
+      .offer_valid   (offer_valid[bank]),
+      .offer_taken   (offer_taken[bank]),
+      .offer_payload ({offer_dest[bank], offer_payload[bank]})
+    );
+  end
+
+  // Sort offers by target
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      request[0][bank]      = resp_valid[bank] & ~resp_dest[bank][1] & ~resp_dest[bank][0];
-      request[1][bank]      = resp_valid[bank] & ~resp_dest[bank][1] & resp_dest[bank][0];
-      request[WALKER][bank] = resp_valid[bank] & resp_dest[bank][1];
+      request[0][bank]      = offer_valid[bank] & ~offer_dest[bank][1] & ~offer_dest[bank][0];
+      request[1][bank]      = offer_valid[bank] & ~offer_dest[bank][1] & offer_dest[bank][0];
+      request[WALKER][bank] = offer_valid[bank] & offer_dest[bank][1];
     end
   end
 
@@ -78,18 +97,18 @@ module dpc_top_return_xbar
       selected[target] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (grant[target][bank]) begin
-          selected[target] = selected[target] | {resp_kind[bank] == KIND_PRELOAD, resp_err[bank],
-                                                 resp_meta[bank], resp_mask[bank], resp_data[bank]};
+          selected[target] = selected[target] | offer_payload[bank];
         end
       end
     end
   end
 
+  // Release each offer that its target took
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      resp_ready[bank] = 1'b0;
+      offer_taken[bank] = 1'b0;
       for (int target = 0; target < TARGETS; target++) begin
-        resp_ready[bank] = resp_ready[bank] | (grant[target][bank] & open[target]);
+        offer_taken[bank] = offer_taken[bank] | (grant[target][bank] & open[target]);
       end
     end
   end

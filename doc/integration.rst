@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+boreray-dpc is delivered as one hardened block, ``boreray_dpc``, placed 96 times on the chip. This note tells you what you receive, how to build it again, and what the block expects from its surroundings. The behaviour at the ports is in the interface document, and the sizes and budgets in the floorplan document.
+
+Deliverables
+------------
+
+``make handoff`` builds every view into ``build/handoff/<revision>/<level>/``. Revision A is the released netlist, and revision B carries the late change to the fill-write collision (section ECO revision B). Both revisions have the same pins, outline, clock tree and power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``<level>.gds``
+     - merged with the partitions and the SRAM layouts; the fakeregfile macros have no layout in the kit and stay empty cells
+   * - abstract
+     - ``<level>.lef``
+     - pins, obstructions and supply pins on the level's top layer
+   * - timing
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - one corner a file, written in a session of its own, from constraints without the driving cell
+   * - netlist
+     - ``<level>.v``
+     - with scan stitched and the clock tree
+   * - parasitics
+     - ``<level>.spef``
+     - extracted from the final layout
+   * - constraints
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - one file a mode
+
+Clocks and resets
+-----------------
+
+Feed ``clk`` from the spine tap at the block's southwest corner. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source: each is synchronized inside.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's port registers, and is given in the specification (section Port budgets). The views assume a BUFx4_ASAP7_75t_R driving each input and 4 fF on each output.
+
+Power
+-----
+
+Connect VDD and VSS on the block's M7 straps. The static drop inside the block is at most 1% at the top level and 2% inside each partition, against the chip's 3% a rail, with each 64x256 SRAM taken at 2.5 mW and every other macro at 1 mW.
+
+Scan
+----
+
+The block has 148 scan chains, one bit a chain on ``scan_in`` and ``scan_out``. Each holds at most 250 flops, and every chain inverts once per flop because the scan flops store their input inverted. The chain list of each level, with lengths and polarities, is written to ``build/<level>/scan_chains.tsv``.
