@@ -47,13 +47,13 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=same_set +seed=2",
-      "+test=launch +seed=3",
-      "+test=mixed +seed=4",
-      "+test=errors +seed=5",
-      "+test=invalidate +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=ctrl_reset +seed=8",
+      "+test=mixed +seed=2",
+      "+test=misses +seed=3",
+      "+test=same_set +seed=4",
+      "+test=launch +seed=5",
+      "+test=errors +seed=6",
+      "+test=invalidate +seed=7",
+      "+test=resets +seed=8",
       "+test=replay +seed=9",
       "+test=registers +seed=10",
       "+test=scenarios +seed=11"
@@ -62,9 +62,18 @@
   "spec": "doc/interface.rst",
   "model": "tb/dpc_ref_model.sv",
   "macros": [
-    "fakeram_32x46",
-    "fakeram7_64x256",
-    "fakeregfile_64x64"
+    {
+      "name": "fakeram_32x46",
+      "model": "models/fakeram_32x46.sv"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "models/fakeram7_64x256.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "models/fakeregfile_64x64.sv"
+    }
   ],
   "platform": "asap7",
   "flow": {

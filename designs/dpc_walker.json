@@ -46,13 +46,13 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=same_set +seed=2",
-      "+test=launch +seed=3",
-      "+test=mixed +seed=4",
-      "+test=errors +seed=5",
-      "+test=invalidate +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=ctrl_reset +seed=8",
+      "+test=mixed +seed=2",
+      "+test=misses +seed=3",
+      "+test=same_set +seed=4",
+      "+test=launch +seed=5",
+      "+test=errors +seed=6",
+      "+test=invalidate +seed=7",
+      "+test=resets +seed=8",
       "+test=replay +seed=9",
       "+test=registers +seed=10",
       "+test=scenarios +seed=11"
@@ -61,8 +61,14 @@
   "spec": "doc/interface.rst",
   "model": "tb/dpc_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    {
+      "name": "fakeregfile_64x64",
+      "model": "models/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
   "flow": {

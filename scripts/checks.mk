@@ -1,7 +1,4 @@
 # Project checks beside the sign-off command
-#
-# Included by the Makefile after tools/tools.mk, which brings the simulator,
-# router and equivalence checker commands from tools/sim.mk.
 
 BUILD ?= build
 CHECK_DIR ?= $(BUILD)/signoff/checks

@@ -1,6 +1,6 @@
 # Flat top with its partitions
 
-# Settings from the calling script
+# Take the settings from the calling script
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
@@ -77,7 +77,7 @@ foreach memory $memories {
   }
 }
 
-# Partition exceptions are not carried over, so name any that exist
+# Name the partitions' exceptions, which the flat run does not apply
 foreach level {dpc_bank dpc_walker} {
   set sdc $constraints/$level.$mode.sdc
   if {[file exists $sdc] && ![catch {exec grep -c -E {^\s*set_(false_path|multicycle_path|max_delay|min_delay|disable_timing)} $sdc} count] && $count > 0} {

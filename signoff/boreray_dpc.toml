@@ -3,9 +3,6 @@ include = "signoff/boreray_dpc.limits.toml"
 design = "designs/boreray_dpc.json"
 patience = 2
 
-# The control clock is divided from the core clock, so transfers between them are timed as synchronous
-related_clocks = [["core_clk", "ctrl_clk"]]
-
 [files]
 synth = "build/boreray_dpc/synth.v"
 def = "build/boreray_dpc/final.def"
@@ -26,6 +23,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.18]
 output_ns = [0.0, 0.18]
+
+# In the shift mode the forwarded control clock is the scan clock, held to the scan ports' budget
+[[timing.port]]
+name = ["ctrl_clk_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 
 # Memories inside the partitions, with the project's own models
 [[macro]]
@@ -70,17 +73,26 @@ from = ["ctrl_rst_n"]
 modes = ["func"]
 reason = "asynchronous control reset, taken through the two flops of u_ctrl_reset_sync"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "both synchronizers shift on scan_clk like every other flop, so the resets reach them as in the functional mode"
-
-# Unread inputs
+# Reserved and undecoded bits
 [[allow]]
 what = "unread_input"
 names = ["fill_rsp_id[4]"]
 reason = "bit 4 of the fill identifier is reserved: requests send 0 and returns ignore it"
+
+[[allow]]
+what = "constant_output"
+names = ["fill_req_id[4]"]
+reason = "bit 4 of the fill identifier is reserved and always sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are whole 32-bit words, so the byte offset inside a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[3]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every writable field lies in byte 0 (CTRL bits 1:0, ERR_INJECT bits 2:0 and 5:4), so the other data bits and their strobes have nothing to write"
 
 # Scan
 [[inserted]]

@@ -16,7 +16,16 @@ sdc = ["constraints/dpc_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpc_bank.shift.sdc"]
 
-# Port budgets: the top takes 35% of the period ahead of an input and 40% behind an output
+# Port budgets of the top's side: 35% of the period ahead of an input, 45% ahead of the request lanes,
+# the fill bus and the reset, which fan out over the top, and 60% ahead of resp_ready and behind every output
+[[timing.port]]
+name = ["req_*", "fill_valid", "fill_mshr*", "fill_data*", "fill_err", "rst_n"]
+input_ns = [0.0, 0.409]
+
+[[timing.port]]
+name = ["resp_ready"]
+input_ns = [0.0, 0.545]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
@@ -26,7 +35,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.318]
-output_ns = [0.0, 0.363]
+output_ns = [0.0, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -42,6 +51,11 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Memory of the walker, which the top's testbench simulates around the bank
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
 
 # Unread inputs
 [[allow]]

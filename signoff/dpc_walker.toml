@@ -16,8 +16,9 @@ sdc = ["constraints/dpc_walker.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpc_walker.shift.sdc"]
 
-# Port budgets: the top takes 35% of the period ahead of an input and 40% behind an output.
-# The launch ports run straight to the top's west pins, so they take the top's own budget and 30 ps of wire.
+# Port budgets of the top's side: 35% of the period ahead of an input, 45% ahead of the reset, which fans
+# out over the top, and 60% ahead of the table read responses and behind every output. The launch ports run
+# straight to the top's west pins, so they take the top's own budget and 30 ps of wire.
 [[timing.port]]
 name = ["launch_req_*"]
 input_ns = [0.0, 0.38]
@@ -29,6 +30,14 @@ input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.43]
 
 [[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.409]
+
+[[timing.port]]
+name = ["resp_valid", "resp_data*", "resp_mask*", "resp_meta*", "resp_err"]
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
@@ -37,7 +46,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.318]
-output_ns = [0.0, 0.363]
+output_ns = [0.0, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -49,6 +58,15 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Memories of the banks, which the top's testbench simulates around the walker
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
 
 # Unread inputs
 [[allow]]
