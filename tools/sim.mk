@@ -20,7 +20,7 @@ EQUIV_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIBRARY_DIR)/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-equiv_memory_libs = $(patsubst %,$(EQUIV_LIBRARY_DIR)/%.lib,$(filter fake%,$(call design_key,$(1),macros)))
+equiv_memory_libs = $(foreach macro,$(MACROS_$(1)),$(EQUIV_LIBRARY_DIR)/$(macro).lib)
 equiv_quoted = $(subst $(eval) ,$(comma) ,$(foreach lib,$(1),'$(lib)'))
 
 # run_equiv(level,stage): prove the netlist of a placed stage equal to the RTL,
