@@ -48,6 +48,8 @@ macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(call blo
 
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
+include model/model.mk
 
 # Stages in order, each with its script and the database it leaves
 STAGES := floorplan pdn scan_swap place resize cts grt drt finish
@@ -122,7 +124,7 @@ endef
 
 # stage_rules(level,stage): stamp over the stage's scripts and the stage before, then the stage
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(BUILD)/$(1)/stamps/$(stage_before_$(2)).sha $(FLOW_COMMON) flow/$(2).tcl \
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(BUILD)/$(1)/stamps/$(stage_before_$(2)).sha $(FLOW_COMMON) tools/layout_hook.tcl flow/$(2).tcl \
     flow/$(1).cfg.tcl $(wildcard flow/$(1).$(2).tcl) constraints/$(1).flow.sdc $(if $(filter floorplan,$(2)),$(call block_lefs,$(1)))
 	$$(call write_stamp,$$(filter-out FORCE,$$^))
 $(BUILD)/$(1)/$(stage_out_$(2)): $(BUILD)/$(1)/stamps/$(2).sha | $(BUILD)/$(1)/$(if $(filter floorplan,$(2)),synth.v,$(stage_out_$(stage_before_$(2))))

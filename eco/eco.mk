@@ -1,0 +1,119 @@
+# Revision B of the cache bank
+#
+# Included by the Makefile after scripts/checks.mk. Revision A keeps its own RTL,
+# scripts and database; revision B is built from a patched copy in build/eco.
+
+ECO_BUILD     := $(BUILD)/eco
+ECO_SOURCE    := $(ECO_BUILD)/source
+ECO_LEVEL     := $(ECO_BUILD)/dpc_bank
+ECO_PATCH     := eco/revision_b.patch
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_dpc_bank))
+ECO_START     := $(ECO_BUILD)/start/10_finish.odb
+ECO_BENCH_SOURCES := $(sort $(wildcard models/*.sv tb/*.sv scripts/*.sh scripts/*.sv))
+
+.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views eco-equiv eco-scan
+
+eco: eco-dpc_bank eco-gds eco-image eco-views
+eco-check: eco-equiv eco-scan
+
+# Patched copy of the RTL, models, testbench and scripts
+$(ECO_BUILD)/stamps/source.sha: FORCE $(ECO_PATCH) $(wildcard rtl/*.sv) $(ECO_BENCH_SOURCES)
+	$(call write_stamp,$(ECO_PATCH) $(wildcard rtl/*.sv) $(ECO_BENCH_SOURCES))
+$(ECO_SOURCE)/patched: $(ECO_BUILD)/stamps/source.sha
+	@echo "== revision B sources in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl models tb scripts $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@touch $@
+eco-source: $(ECO_SOURCE)/patched
+
+# Lint of the patched RTL
+eco-lint: $(ECO_SOURCE)/patched
+	cd $(ECO_SOURCE) && verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module boreray_dpc \
+	  rtl/dpc_pkg.sv $(filter-out rtl/dpc_pkg.sv,$(sort $(wildcard rtl/*.sv))) models/*.sv
+	@echo "eco-lint: PASS"
+
+# Every testbench run on the patched RTL, in the copy's own build folder
+eco-bench: $(ECO_SOURCE)/patched
+	cd $(ECO_SOURCE) && bash scripts/run_bench.sh verilator
+
+# The replay run of the revision B testbench on the revision A RTL, for the figure to compare with
+eco-bench-reference: $(ECO_SOURCE)/patched
+	@rm -rf $(ECO_BUILD)/reference && mkdir -p $(ECO_BUILD)/reference
+	cp -r rtl $(ECO_SOURCE)/models $(ECO_SOURCE)/tb $(ECO_SOURCE)/scripts $(ECO_BUILD)/reference/
+	cd $(ECO_BUILD)/reference && bash scripts/run_bench.sh verilator replay
+
+# Synthesis of the patched RTL into build/eco/dpc_bank
+$(ECO_LEVEL)/synth.v: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/synth.v: private RTL_dpc_bank := $(ECO_RTL_FILES)
+$(ECO_LEVEL)/synth.v: $(ECO_SOURCE)/patched constraints/dpc_bank.flow.sdc tools/synth.tcl
+	@echo "== synthesis of dpc_bank, revision B"
+	$(call run_synth,dpc_bank)
+eco-synth: $(ECO_LEVEL)/synth.v
+
+# Copy of the routed revision A database, netlist and DEF, so that a later run of the flow does not
+# change the start of the ECO under it; the DEF is the start of the sign-off comparison
+$(ECO_START): $(BUILD)/dpc_bank/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/dpc_bank/10_finish.odb $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_bank/final.def $(@D)/
+
+# Patch of the routed netlist: cones of the revision B netlist for every input that changed. The split
+# signal is the hold itself, which equals the data input of the compare stage's collision register; the
+# hints bias the random values so that the tags compare equal and the hit meets the fill write buffer often.
+ECO_START_NETLIST := $(ECO_BUILD)/start/final.v
+ECO_LIBERTY := $(SLOW_LIB_FILES) $(foreach m,$(MACROS_dpc_bank),$(LIB_DIR)/$(m).lib)
+ECO_HINTS := --ignore-port scan_out \
+  --settle u_request/tag_codeword \
+  --bind box:u_tag_way0/u_macro:rd_out=register:u_request/tag_codeword \
+  --bind box:u_tag_way1/u_macro:rd_out=register:u_request/tag_codeword \
+  --bind 'register:u_fill/u_buffer/q[577-581]=register:u_request/tag_addr[8-12]' \
+  --bias u_request/tag_valid --bias u_fill/buffer_valid \
+  --split u_request/compare_collision --split-reset rst_n --cell-suffix ASAP7_75t_SL
+
+$(ECO_LEVEL)/patch.tcl: $(ECO_LEVEL)/synth.v $(ECO_START) eco/cone_copy.py eco/eco.mk
+	@echo "== cones of revision B against the routed revision A netlist"
+	python3 eco/cone_copy.py --start $(ECO_START_NETLIST) --target $(ECO_LEVEL)/synth.v --top dpc_bank \
+	  --liberty $(ECO_LIBERTY) $(ECO_HINTS) --tcl $@ --report $(ECO_LEVEL)/reports/patch.txt
+eco-patch: $(ECO_LEVEL)/patch.tcl
+
+# ECO on the routed database: patch, place, route, fill, final views
+$(ECO_LEVEL)/final.def: $(ECO_LEVEL)/patch.tcl $(ECO_START) eco/revision_b.tcl flow/setup.tcl flow/dpc_bank.cfg.tcl \
+    flow/dpc_bank.grt.tcl
+	@echo "== ECO of dpc_bank, revision B"
+	@mkdir -p $(ECO_LEVEL)/logs $(ECO_LEVEL)/reports
+	LEVEL=dpc_bank BUILD_DIR=$(ECO_LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$(ECO_START) ECO_PATCH=$< \
+	  $(PNR) eco/revision_b.tcl > $(ECO_LEVEL)/logs/eco.log 2>&1 || { tail -30 $(ECO_LEVEL)/logs/eco.log; exit 1; }
+	@grep -E "^eco:" $(ECO_LEVEL)/logs/eco.log
+eco-dpc_bank: $(ECO_LEVEL)/final.def
+
+# GDS and picture of the ECO layout
+$(ECO_LEVEL)/final.gds: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/final.def flow/gds_merge.py
+	@echo "== gds of dpc_bank, revision B"
+	$(call run_gds,dpc_bank)
+eco-gds: $(ECO_LEVEL)/final.gds
+
+# Abstract and timing views of the revision B bank, for the top of revision B
+$(ECO_LEVEL)/views/dpc_bank_ss.lib: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_LEVEL)/final.def flow/views.tcl
+	@echo "== views of dpc_bank, revision B"
+	$(call run_layout,dpc_bank,views,VIEW_CORNER=fast,_ff)
+	$(call run_layout,dpc_bank,views,VIEW_CORNER=typical,_tt)
+	$(call run_layout,dpc_bank,views,VIEW_CORNER=slow,_ss)
+eco-views: $(ECO_LEVEL)/views/dpc_bank_ss.lib
+
+$(ECO_LEVEL)/dpc_bank.png: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/dpc_bank.png: $(ECO_LEVEL)/final.def flow/image.tcl
+	$(call run_picture,dpc_bank,$(ECO_LEVEL)/final.def,$@)
+eco-image: $(ECO_LEVEL)/dpc_bank.png
+
+# Equivalence of the routed revision B netlist with the patched RTL, by the project's own recipe
+eco-equiv: private BUILD := $(ECO_BUILD)
+eco-equiv: private design_files = $(foreach pattern,$(call design_key,$(1),files),$(sort $(wildcard $(ECO_SOURCE)/$(pattern))))
+eco-equiv: private equiv_memory_libs = $(foreach macro,$(MACROS_dpc_bank),$(EQUIV_LIBRARY_DIR)/$(macro).lib)
+eco-equiv: $(ECO_LEVEL)/final.def
+	$(call run_equiv,dpc_bank,10_finish)
+
+# Scan shift through every chain of the ECO netlist, with the new register in its chain
+eco-scan: $(ECO_LEVEL)/final.def
+	CHECK_DIR=$(ECO_BUILD)/checks bash scripts/scan_shift.sh dpc_bank $(ECO_LEVEL)/scan_chains.tsv $(ECO_LEVEL)/final.v
