@@ -29,10 +29,10 @@ endef
 # run_layout(level,script): one stage of the layout flow
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOK=tools/layout_hook.tcl $(3) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }
-	@grep -E "^(floorplan|scan|cts|grt|finish|[0-9][0-9]_[a-z]+):|^Percentage drop" $(BUILD)/$(1)/logs/$(2)$(4).log || true
+	@grep -E "^(floorplan|scan|cts|grt|finish|checks|[0-9][0-9]_[a-z]+):|^Percentage drop" $(BUILD)/$(1)/logs/$(2)$(4).log || true
 endef
 
 # run_picture(level,def,png): layout picture without a display
@@ -52,12 +52,14 @@ define run_gds
 endef
 
 # check_overflow(level): stop before detailed routing while the last global route of the level leaves
-# gcells over their real tracks (GRT-9012 or GRT-0115); GRT-9010 counts only the adjusted capacity
+# gcells over their real tracks (GRT-9012 or GRT-0115); GRT-9010 counts only the adjusted capacity.
+# ROUTE_WITH_OVERFLOW=1 routes all the same, for a first GDS, and says so.
 define check_overflow
 	@last=$$(grep -oE "GRT-(9010|9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -1); \
 	if [ "$$last" = GRT-9012 ] || [ "$$last" = GRT-0115 ]; then \
 	  grep -E "GRT-(9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -2; \
-	  echo "grt: $(1) still overflows, so detailed routing does not start"; exit 1; fi
+	  if [ "$(ROUTE_WITH_OVERFLOW)" = 1 ]; then echo "grt: $(1) still overflows, routed all the same (ROUTE_WITH_OVERFLOW=1)"; \
+	  else echo "grt: $(1) still overflows, so detailed routing does not start"; exit 1; fi; fi
 endef
 
 # check_matches(level,log): a constraint that names nothing leaves a not-found warning in the log
