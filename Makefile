@@ -149,7 +149,7 @@ handoff: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/$(l).png $(
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.flow.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	  if [ -d $(BUILD)/$$level/views ]; then cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/; fi; \
 	done
 	@echo "hand-off views in $(HANDOFF)"

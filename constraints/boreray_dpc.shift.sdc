@@ -60,6 +60,9 @@ port_budget $scan_arrival 800 {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi
 # Scan ports at half the shift period
 port_budget $scan_arrival 5000 {scan_in*} {scan_out*}
 
+# The control clock output carries the scan clock in shift, and is timed as data against it
+port_budget $scan_arrival 5000 {} {ctrl_clk_out}
+
 # The resets are asynchronous and each enters a two-flop synchronizer, so they keep a bound of one
 # core period to its first stage and no hold check
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ctrl_rst_n}]

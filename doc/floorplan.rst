@@ -25,10 +25,10 @@ for DFFHQNx1), because the scan swap comes after the floorplan. The five
 macros add 3,483 um2.
 
 ============================  ===================
-Cells with scan                3,125 um2
+Cells with scan                3,158 um2
 Macros                         3,482 um2
-Core (3:2, 52%)                138.13 x 92.34 um
-Die (0.54 um margin)           139.21 x 93.42 um
+Core (3:2, 52%)                138.46 x 92.34 um
+Die (0.54 um margin)           139.54 x 93.42 um
 ============================  ===================
 
 The script never makes the core smaller than the macros and their channels
@@ -55,9 +55,9 @@ pins towards the centre. The compare and way select between them therefore
 reach the data macros' address pins over about 10 um. The check macro
 (fakeregfile_64x64) stands in the middle, one channel below the data line,
 with its pins facing west. The centre channel between the data macros holds
-the compare, correct, align and response logic. The south half of the core
-holds the request registers, the fill staging and encode, the MSHRs and the
-miss queue, next to the request and fill pins.
+the compare, correct, align and response logic. The rest of the core holds
+the request registers, the fill staging and encode, the MSHRs and the miss
+queue, which the placer draws towards their pins.
 
 Each macro is moved up and to the right by less than one track until its
 pins sit on the M4 tracks, so that the router reaches them without jogs. A
@@ -76,30 +76,40 @@ still use the room for repair cells.
 Pins
 ~~~~
 
-========  ===========================================================  ===============================
-Edge      Ports                                                        Faces at the top
-========  ===========================================================  ===============================
-North     ``resp_*``, ``req_*``                                        north strip (upper row) or
-                                                                       south strip (lower row)
-South     ``fill_*``, ``fill_req_*``, ``inv_*``, ``inject_*``,         middle channel
-          ``event_*``
-West      ``done_*``, ``clk``, ``rst_n``, test and scan                walker column or the channel
-                                                                       between the bank columns
-========  ===========================================================  ===============================
+=====  =============================================  ==================================
+Edge   Ports                                          Faces at the top
+=====  =============================================  ==================================
+North  ``resp_*``, ``req_*``, ``fill_data[511:256]``  north strip (upper row) or south
+                                                      strip (lower row)
+South  ``fill_valid``, ``fill_ready``,                middle channel
+       ``fill_mshr``, ``fill_err``,
+       ``fill_data[255:0]``
+West   ``fill_req_*``, ``inv_*``, ``inject_*``,       walker column or the channel
+       ``event_*``, ``done_*``, ``clk``, ``rst_n``,   between the bank columns
+       test and scan
+=====  =============================================  ==================================
 
 The split follows the top's routing. Over a bank the top has only M7, which
 runs upright, so every bus that crosses the top sideways must run in a
-channel or strip. The fill bus is shared by all four banks, so one run of it
-along the middle channel serves them all. The middle channel is 12 um wide
-and gives about 440 horizontal tracks on M4 and M6 and some 250 on M2 between
-the rails, against 517 fill wires, so nothing else may cross it. The request
-lanes and the responses therefore use the north and south strips. In the
-first top run the request lanes to the east banks also ran through the middle
-channel, and global routing overflowed there.
+channel or strip, and every one of them passes the gap between the two bank
+columns. All four banks take the same fill bus, so one run of each half
+serves both rows of a channel or strip. A 12 um channel gives about 580
+horizontal tracks on M2, M4 and M6 once the router's reserve and the power
+straps are taken off, and the top's global route overflowed in the middle
+channel while the whole fill bus (517 wires) ran there. The lower half of the
+fill bus (261 wires with its controls) now runs in the middle channel. The
+upper half, the request lanes (219) and the responses run in the north strip
+for the upper row (about 1,050 wires past the gap between the columns against
+about 1,770 tracks in 36 um) and in the south strip for the lower row (about
+475 against 780 tracks in 16 um). Fill requests, maintenance and events (106
+wires a bank) leave from the west edge into the upright channels.
 
-West pins stay below the west data macro, so that none is reached over a
-macro. Horizontal pins are on M4 and vertical pins on M5, at least two tracks
-apart.
+The north and south pins keep 8 um from the bank's corners. There the top's
+upright channel between the bank columns crosses the middle channel, and the
+last two gcells that the top's global route could not fit lay at that
+crossing. West pins stay below the west data macro, so that none is reached
+over a macro. Horizontal pins are on M4 and vertical pins on M5, at least two
+tracks apart.
 
 Walker
 ------
@@ -107,7 +117,7 @@ Walker
 The walker's core is square at 54%:
 
 ============================  ===================
-Cells with scan                1,789 um2
+Cells with scan                1,787 um2
 Macros                         515 um2
 Core (1:1, 54%)                65.34 x 65.34 um
 Die (0.54 um margin)           66.42 x 66.42 um
@@ -131,23 +141,29 @@ Outline
 ~~~~~~~
 
 The top's height is set by the banks. From south to north come the south
-strip of 14 um, which carries the lower row's request lanes (219 wires, about
-6 um of tracks), the lower bank row, a 12 um channel for the fill bus, the
-upper bank row and the north strip of 36 um. The north strip holds the return
-crossbar and the preload registers, the upper row's request lanes and the
-responses of all four banks on their way to the crossbar (four times 286
-wires, of which at most about 600 pass any one point). The height is the sum plus a 2.16 um core margin at each edge, and the
-width is twice the height. From west to east, the walker column, a 12 um
-channel, two bank columns with a 12 um channel between them and a 12 um
-channel after them leave the east strip for the fill port.
+strip of 16 um, which carries the lower row's request lanes and upper fill
+half, the lower bank row, a channel for the lower fill half, the upper bank
+row and the north strip of 36 um. The north strip holds the return crossbar
+and the preload registers, the upper row's request lanes and upper fill half,
+and the responses of all four banks on their way to the crossbar (four times
+286 wires, of which at most about 600 pass any one point). The height is the
+sum plus a 2.16 um core margin at each edge, and the width is twice the
+height. From west to east, the walker column, a channel,
+two bank columns with a channel between them and a channel after them leave
+the east strip for the fill port.
 
 =================================  ==================
-Die                                see the run table
-Channels between partitions        12 um (limit 12)
+Die                                510.84 x 255.42 um
+Channels between partitions        11.9 um (limit 12)
 North strip                        36 um (at least 20)
-South strip                        14 um
-East strip                         the rest of the width
+South strip                        16 um
+East strip                         137.2 um
 =================================  ==================
+
+The channels are drawn 11.9 um wide, because each partition moves by up to
+one track (0.048 um) when its pins are snapped to the top's tracks. The east
+strip is what the 2:1 outline leaves, and holds the fill port with room to
+spare.
 
 The channels between partitions are covered by soft placement blockages, so
 that the global placer leaves them to the wires and only repair buffers are
@@ -160,12 +176,13 @@ The banks form a 2 x 2 array. The upper row is upright, so its response
 pins face the north strip, where the return crossbar and preload registers
 are, and its south pins face the middle channel. The lower row is mirrored
 about the x axis, so its south pins face the same middle channel, and one run
-of the fill bus along that channel serves all four banks. The lower
+of the lower fill half along that channel serves all four banks. The lower
 row's responses leave from its south side and reach the north strip on M7,
-which is the top's only layer over a bank and runs upright. The walker stands at the
-west edge, centred in height, beside the launch and scalar load pins, with
-the request crossbar above it and the clock divider, reset synchronizers and
-control registers in the southwest corner below it.
+which is the top's only layer over a bank and runs upright. The walker stands
+at the west edge, centred in height, beside the launch and scalar load pins.
+The west column keeps room above it for the request crossbar and below it, in
+the southwest corner, for the clock divider, the reset synchronizers and the
+control registers.
 
 Each partition is moved by less than one track so that its M4 and M5 pins
 sit on the top's tracks in either orientation.
@@ -203,9 +220,11 @@ Over a bank the top has only M7, whose straps join the bank's M6 pins with
 vias 0.34 um apart along the strap (the default 34 nm breaks the V6 spacing
 rule). Over the walker the top's M6 straps join its M5 pins.
 
-The static drop limit of 3% a rail is shared: 2% inside a partition, counted
-from its pins, and 1% in the top, from its M7 straps to the partitions' pins.
-For the drop the data macros count 2.5 mW each and every other macro 1 mW.
+The static drop limit of 3% a rail is split between the levels: 2% inside a
+partition, counted from its pins, and 1% in the top, from its M7 straps to
+the partitions' pins. For the drop the data macros count 2.5 mW each and every
+other macro 1 mW. The finish stage of each level computes the drop from the
+level's own pins or top straps and prints it.
 
 Clock
 -----
@@ -215,9 +234,22 @@ into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any
 partition clock pin, against 595 ps in all. The control clock comes from a
 clock gate that passes every second pulse and is tapped from the trunk near
 the root, so that the gate, its enable flop and the control tree fit within
-714 ps. Skew is held to 100 ps across the partitions. The top's tree takes
-each partition's clock pin as a sink with the partition's own latency, which
-its timing view carries.
+714 ps. The limit on skew is 100 ps across the partitions. The top's tree
+takes each partition's clock pin as a sink with the partition's own latency,
+which its timing view carries.
+
+==========================================  =========================
+Clock figure (slow corner, midway)          Current build
+==========================================  =========================
+Bank insertion (its slow timing view)       187 to 217 ps
+Walker insertion (its slow timing view)     140 to 171 ps
+``clk`` to the bank clock pins              180 to 190 ps
+``clk`` to the walker clock pin             222 ps
+Mean arrival at the top's registers         367 ps
+==========================================  =========================
+
+The bank registers thus see about 385 ps and the walker's about 377 ps,
+within 20 ps of the top's own registers.
 
 Inside a partition the tree uses SLVT buffers and is bounded to 60 ps of
 skew. The memories' clock pins are taken off the clock before the tree is
@@ -233,20 +265,30 @@ A partition's port budget is the part of the cycle that the top takes. Every
 bank port meets a register of the top's, and most walker ports do too. The
 top's side of such a path is its register (about 50 ps clock to output at the
 slow corner) and a buffered wire of up to 300 um (about 200 ps), or a wire and
-a few gates of the crossbar, a mux and the setup of the register at the end.
+a few gates of a crossbar and the setup of the register at the end.
 
-==========================================  ==========================  ========
-Port                                        Top's share                 Delay
-==========================================  ==========================  ========
-Bank and walker inputs from a top register  35% of 909 ps               318 ps
-Bank and walker outputs to a top register   40% of 909 ps               364 ps
-Walker ``launch_req_*`` and its ready       top budget 350 ps + 30 ps   380 ps
-Walker ``launch_grant_*`` and its ready     top budget 400 ps + 30 ps   430 ps
-==========================================  ==========================  ========
+=============================================  =====================  ========
+Port                                           Top's share            Delay
+=============================================  =====================  ========
+Inputs from a top register                     35% of 909 ps          318 ps
+Bank request lanes, fill bus and ``rst_n``,    45% of 909 ps          409 ps
+walker ``rst_n``
+Bank ``resp_ready``, walker table responses    60% of 909 ps          545 ps
+Every bank and walker output                   60% of 909 ps          545 ps
+Walker ``launch_req_*`` and its ready          350 ps + 30 ps         380 ps
+Walker ``launch_grant_*`` and its ready        400 ps + 30 ps         430 ps
+=============================================  =====================  ========
 
-The launch ports run from the top's west pins straight to the walker, which
-stands against the west edge, so the walker takes the top's own budget and
-30 ps for the wire in between. Every budget is counted from the mean clock
-arrival at the partition's registers. The minimum delay is 0 at every port,
-so that each partition repairs hold against a top register clocked at its own
-mean arrival.
+The request lanes, the fill bus and the reset cross the whole top from the
+request crossbar, the fill port and the reset synchronizer, so they get 45%.
+Every partition output leaves a partition register 60 to 110 ps after the
+partition's clock pin, so the top can have 60% behind it for its wires,
+crossbars and registers. The bank's ``resp_ready`` closes the return
+crossbar's loop and the walker's table responses come through that crossbar,
+so they get 60% too. The launch ports run from the top's west pins straight to
+the walker, which stands against the west edge, so the walker takes the top's
+own budget and 30 ps for the wire in between. Every budget is counted from the
+mean clock arrival at the partition's registers. The minimum delay is 0 at
+every port, so that each partition repairs hold against a top register
+clocked at its own mean arrival. Test mode and scan enable are static in both
+modes and get no setup budget in the flow.

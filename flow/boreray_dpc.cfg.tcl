@@ -6,11 +6,12 @@ set block_lefs [lmap block $block_masters { format build/%s/views/%s.lef $block 
 set block_libs [lmap block $block_masters { format build/%s/views/%s_%%s.lib $block $block }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
-# Floorplan: 2:1, channels between partitions, strips for the top's own logic
+# Floorplan: 2:1, channels between partitions under 12 um after the partitions snap to the tracks,
+# strips for the top's own logic
 set core_margin 2.16
-set channel 12.0
+set channel 11.9
 set north_strip 36.0
-set south_strip 14.0
+set south_strip 16.0
 set macro_halo 1.0
 
 # Routing and pins
@@ -65,14 +66,4 @@ foreach block $block_masters {
 
 # Repair margins
 set setup_margin 10
-set hold_margin 5
-
-# Global route
-set route_adjustments {
-  {M2 0.45}
-  {M3 0.30}
-  {M4 0.20}
-  {M5 0.15}
-  {M6 0.15}
-  {M7 0.15}
-}
+set hold_margin 15

@@ -23,8 +23,8 @@ puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, ea
 if {$east_strip < 20.0} { error "floorplan: the east strip for the fill port is under 20 um" }
 
 # Banks in a 2 x 2 array: the upper row upright, the lower row mirrored, so that both rows face the middle
-# channel with the fill bus. The upper row's responses and request lanes face the north strip, the lower
-# row's the south strip
+# channel with the lower half of the fill bus. The upper row's responses, request lanes and upper fill half
+# face the north strip, the lower row's the south strip
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dpc_bank"} continue
   set inst

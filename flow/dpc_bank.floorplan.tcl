@@ -43,12 +43,22 @@ foreach side {west east} {
   $room setMaxDensity $eco_room_density
 }
 
-# Pins. Both bank rows face the top's middle channel with their south edges, which take the whole fill
-# bus, so that one run of it serves all four banks. The north edge, which faces the top's north strip or,
-# mirrored, its south strip, takes the responses and the request lanes. Clock, reset, test and
-# completions stay west, below the west data macro.
+# Pins. Both bank rows face the top's middle channel with their south edges, which take the lower half
+# of the fill bus, so that one run of it serves all four banks. The north edge, which faces the top's
+# north strip or, mirrored, its south strip, takes the responses, the request lanes and the upper half
+# of the fill bus. Fill requests, maintenance, events, completions, clock, reset and test stay west,
+# below the west data macro, and reach the top's strips through the upright channels.
+set fill_lower {}
+set fill_upper {}
+foreach port [get_ports fill_data*] {
+  regexp {\[(\d+)\]} [get_name $port] -> index
+  lappend [expr {$index < 256 ? "fill_lower" : "fill_upper"}] $port
+}
 set west_top [expr {$data_y - 2.0}]
-set_io_pin_constraint -region left:2-$west_top -pin_names [get_ports {clk rst_n test_mode scan_en scan_in* scan_out* done_*}]
-set_io_pin_constraint -region top:2-[expr {$die_width - 2.0}] -pin_names [get_ports {resp_* req_*}]
-set_io_pin_constraint -region bottom:2-[expr {$die_width - 2.0}] -pin_names [get_ports {fill_* inv_* inject_* event_*}]
+
+# Keep the bus pins 8 um from the corners, where the top's channels cross and its wires turn
+set corner_keepout 8.0
+set_io_pin_constraint -region left:2-$west_top -pin_names [get_ports {clk rst_n test_mode scan_en scan_in* scan_out* done_* fill_req_* inv_* inject_* event_*}]
+set_io_pin_constraint -region top:$corner_keepout-[expr {$die_width - $corner_keepout}] -pin_names [concat [get_ports {resp_* req_*}] $fill_upper]
+set_io_pin_constraint -region bottom:$corner_keepout-[expr {$die_width - $corner_keepout}] -pin_names [concat [get_ports {fill_valid fill_ready fill_mshr* fill_err}] $fill_lower]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -46,14 +46,6 @@ proc level_macro_grids {} {}
 set block_power {fakeregfile_64x64 0.001 fakeregfile_128x64 0.001}
 set block_masters {}
 
-# Repair margins, hold kept for flat timing at the top
+# Repair margins; hold keeps room for the flat timing at the top and for the routed wires, which took 15 ps of hold
 set setup_margin 10
-set hold_margin 10
-
-# Global route: leave room on the lower layers for pin access
-set route_adjustments {
-  {M2 0.35}
-  {M3 0.25}
-  {M4 0.15}
-  {M5 0.05}
-}
+set hold_margin 25

@@ -3,6 +3,7 @@ source flow/setup.tcl
 
 read_verilog $build/synth.v
 link_design $design
+tool_hook
 set_wire_values
 read_constraints
 

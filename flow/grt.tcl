@@ -3,6 +3,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage 07_cts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+source flow/$level.grt.tcl
 foreach adjustment $route_adjustments {
   set_global_routing_layer_adjustment {*}$adjustment
 }

@@ -3,6 +3,9 @@ source flow/setup.tcl
 open_stage 05_place
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
+# Put a buffer on every port that switches, so that no port meets logic straight
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, which also builds the scan enable tree
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15

@@ -1,4 +1,4 @@
-# Shared set-up of every stage
+# Set-up of every stage
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -55,8 +55,16 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
+# Source the make include's hook for the layout tool's own settings, where it names one
+proc tool_hook {} {
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
+}
+
 proc open_stage {name} {
   read_db $::build/$name.odb
+  tool_hook
   set_wire_values
   read_constraints
   if {$::clock_tree_built} {
