@@ -117,3 +117,17 @@ eco-equiv: $(ECO_LEVEL)/final.def
 # Scan shift through every chain of the ECO netlist, with the new register in its chain
 eco-scan: $(ECO_LEVEL)/final.def
 	CHECK_DIR=$(ECO_BUILD)/checks bash scripts/scan_shift.sh dpc_bank $(ECO_LEVEL)/scan_chains.tsv $(ECO_LEVEL)/final.v
+
+# Top of revision B: the released top layout, merged with the revision B banks and the released walker
+ECO_TOP := $(ECO_BUILD)/boreray_dpc
+ECO_RELEASED := $(BUILD)
+$(ECO_TOP)/final.gds: private BUILD := $(ECO_BUILD)
+$(ECO_TOP)/final.gds: $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/views/dpc_bank_ss.lib $(BUILD)/boreray_dpc/final.def \
+  $(BUILD)/dpc_walker/final.gds
+	@echo "== GDS of boreray_dpc with the revision B banks"
+	@mkdir -p $(ECO_TOP)/logs
+	@ln -sfn ../dpc_walker $(ECO_BUILD)/dpc_walker
+	@cp $(ECO_RELEASED)/boreray_dpc/final.def $(ECO_RELEASED)/boreray_dpc/final.v $(ECO_RELEASED)/boreray_dpc/synth.v $(ECO_TOP)/
+	$(call run_gds,boreray_dpc)
+eco-top: $(ECO_TOP)/final.gds
+.PHONY: eco-top
