@@ -1,0 +1,218 @@
+Verification
+============
+
+The top-level testbench ``boreray_dpc_tb`` drives every port of ``boreray_dpc`` as ``doc/interface.rst`` describes and checks every output against a reference model. It never looks inside the design, so the same bench runs on the RTL, on the synthesized netlist and on the routed netlist. Each run is chosen by plusargs, prints its progress as it goes, reports every mismatch with ``$error`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Running the bench
+-----------------
+
+You build and run every run with::
+
+    scripts/run_bench.sh                      # Verilator, as sign-off builds it
+    scripts/run_bench.sh verilator errors     # only the runs named
+    SIM=... scripts/run_bench.sh sim resets   # the project simulator, whose command make takes from tools/
+
+The script prints one line per run and closes with ``N passed, N failed``. Logs are kept in ``build/tb/<mode>/logs/``. ``BENCH_JOBS`` sets how many runs go side by side (2 by default).
+
+A run takes these plusargs:
+
+=================== ======================================================================================
+plusarg             meaning
+=================== ======================================================================================
+``+test=NAME``      the run (table below), ``workload`` by default
+``+seed=N``         seed of every random choice, so a run repeats exactly
+``+period_ns=P``    period of ``clk`` (sign-off adds 0.909). The bench drives ``clk`` with it.
+``+reset_grace=N``  clock edges after a reset falls whose outputs are not judged, 4 by default
+``+max_cycles=N``   watchdog limit, 400,000 core cycles by default
+=================== ======================================================================================
+
+Under Verilator the first ``$error`` stops the run, so the bench prints ``BENCH FAIL`` just before it. Add ``+verilator+error+limit+50`` to see more mismatches of one run.
+
+Testbench
+---------
+
+================================ ===========================================================================================
+file                             part
+================================ ===========================================================================================
+``tb/boreray_dpc_tb.sv``         clock and resets, the design, ready generators, port checks, watchdog, the runs
+``tb/dpc_tb_pkg.sv``             memory image, bind-table contents, random numbers, ``fail``
+``tb/dpc_ref_model.sv``          reference model: expected preloads and grants, matched by port, wave and SGPR
+``tb/dpc_l2_model.sv``           L2 on the fill link, with credits, random order and delay, poison
+``tb/dpc_axi_master.sv``         AXI4-Lite master on ``ctrl_clk_out``, and the slave-side protocol checks
+``tb/dpc_sload_driver.sv``       scalar-load driver, one per port
+``tb/dpc_launch_driver.sv``      launch driver, which changes its outputs at falling edges
+``tb/dpc_hold_check.sv``         valid and payload hold check of an output link
+================================ ===========================================================================================
+
+The L2 model answers every fill request once, after a random delay and in random order, and only while it holds a credit. Both it and the block leave a core reset with two credits with the L2, and each ``fill_rsp_credit`` pulse returns one. Bit 4 of ``fill_rsp_id`` is random in returns. Tests can set the delay range, the ready rate, and hold all answers back.
+
+Memory image
+~~~~~~~~~~~~
+
+Every line that the L2 returns is a function of its VMID, its line address and a generation number, so the reference model knows each dword without storing memory. A test moves to a new generation just before it writes ``CTRL.INVALIDATE``. The L2 answers a request with the generation of the cycle in which it took the request. Poisoned lines and bind tables are fixed by their address. Directed cases take fresh lines from ``0x0004_0000_0000``, which no pool reaches:
+
+============================= ===================================================================================
+byte address                  contents
+============================= ===================================================================================
+``0x0001_0000_0000``          hot pool: 16 lines that stay cached
+``0x0002_0000_0000``          wide pool: 4096 lines with scrambled tag bits [39:18], mostly misses
+``0x0003_0000_0000``          same-set pool: six lines of set 0 in each bank (the crossing pool uses the wide pool's lines)
+``0x0E00_0000_0000``          poisoned lines, which the L2 returns with ``fill_rsp_err``
+``0x7000_0000_0000``          bind tables, whose contents never change
+============================= ===================================================================================
+
+In a bind table, bits [43:40] of the table address select poison (``E``: both lines, ``D``: odd lines only), bits [39:36] the pool that its descriptors point into, and bit 35 a table whose entry 7 runs past SGPR 127. Entries of the crossing pool start at the last dword of a line and take 2 to 8 dwords, so a wave of 16 such entries touches 32 lines. Entry ``i`` writes SGPRs from ``8 * i`` (from ``64 + 8 * i`` with bit 35), so every launch preload of a wave has its own SGPR. Its dword count, offset and descriptor address come from a hash, and bits [63:56] hold noise that the block must ignore. Descriptors cross half-line and line boundaries.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - check
+     - rule in ``doc/interface.rst``
+   * - every scalar load gets one transfer on its own port, in any order
+     - Scalar loads: data, mask ``8'hff``, wave, SGPR, err
+   * - every launch preload is expected, once, on port ``wave[0]``
+     - Launch request and grant: halves, lanes, mask, SGPR with wrap
+   * - a grant only after all of its wave's preloads were accepted in an earlier cycle, with the right err, once per launch
+     - Launch request and grant
+   * - at most 32 waves between launch and grant handshakes
+     - Launch request and grant
+   * - ``launch_req_ready`` does not change with the request between clock edges
+     - Launch request and grant
+   * - data of a generation from the one stable at the handshake to the current one
+     - Invalidate-all
+   * - err only from poison and from double flips
+     - Fill request and return, Error injection
+   * - valid and payload held until the transfer
+     - Links
+   * - ready, valid and credit low in reset, sampled from the fifth edge after the reset falls (they fall at the fourth)
+     - Clocks and resets
+   * - no unknown control output after reset
+     - Clocks and resets
+   * - ``ctrl_clk_out`` is ``clk`` divided by two, also through either reset alone
+     - Clocks and resets
+   * - fill ids: bit 4 is 0, the bank matches the address, no id or line reused while outstanding
+     - Fill request and return
+   * - credits never above two, and two at the end
+     - Fill request and return
+   * - AXI: responses only to open transfers, held until accepted, OKAY or SLVERR
+     - Control registers
+   * - counters, ``STATUS``, ``ERR_INJECT``, ``ERR_ADDR``
+     - Control registers, Error injection
+   * - hit latency at most 9 cycles, 16 dwords per cycle with two hit streams
+     - Scalar loads
+
+Counters are compared exactly where only scalar loads ran since the last clear: ``HIT_COUNT + MISS_COUNT`` equals the loads, ``FILL_COUNT`` equals the L2's returns, and ``POISON_COUNT`` equals the loads that returned poison. Where launches ran, the bench knows only a lower bound of the lookups (loads, launch preloads and table halves read) and of the poison reads.
+
+Runs
+----
+
+The review items are those of ``doc/design_review.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 35 10
+
+   * - run
+     - drives
+     - checks besides the model
+     - review items
+   * - workload
+     - 16 hot halves on each port, 16 single hits, then two streams that hit banks 0 and 1 with preload ports always ready; a 1000-cycle window is measured
+     - ``FIGURE hit_latency_cycles`` (at most 9) and ``FIGURE hit_dwords_per_cycle`` (at least 16); ``workload_start_ns`` and ``workload_end_ns`` mark the window
+     - 11, 12
+   * - random
+     - scalar loads of every pool and four VMIDs, withdrawn requests, random preload, L2 and fill ready rates
+     - exact counters
+     - 2, 8
+   * - mixed
+     - loads and launches together, slow AXI ready, the L2 answering late and in random order
+     - counters
+     - 2
+   * - misses
+     - miss streams into one bank (more misses than MSHRs), twelve loads parked on one line, misses with launches
+     - counters, progress
+     - 15
+   * - same_set
+     - loads of six lines in one set of each bank with the preload ports blocked for 150 cycles at a time, then same-set launches
+     - progress, counters
+     - 3, 33
+   * - launch
+     - 40 small launches with grants held, large launches with slow fills, two waves of 16 entries that each cross a line with the fills held, every count 0 to 31, poisoned tables and descriptors, SGPR wrap, preload ready at 5%, then launches mixed with loads
+     - 32-slot rule (32 waves held, the 33rd refused), ``launch_req_ready`` from state only
+     - 21, 25, 26, 31, 32
+   * - errors
+     - hit and miss counts, DATA and CHECK flips in every bank, TAG flips in an empty set, beside a cached line and with four loads parked, DATA and CHECK together, an arm kept while the other banks fill, arming an idle bank, disarming, byte strobes, L2 poison alone and with flips armed, one arm with two fills back to back
+     - exact error counters, ``ERR_ADDR`` (also the lowest-bank tie), ``ERR_INJECT`` read-back
+     - 8, 13, 17, 22, 27, 30
+   * - invalidate
+     - invalidate with misses held in the L2, a second merged invalidate, invalidates during random traffic, invalidate and clear in one write
+     - BUSY reads 1 after the write, new data once BUSY reads 0, every line misses again, counters
+     - 4, 24
+   * - resets
+     - core reset in mid-traffic three times, with queued loads offered in the first cycle after it and the L2 answering at once; a quiet core reset with a STATUS read and an invalidate written in it; control reset during a write, during hot loads, during an invalidate and in mid-traffic, with a read in its first cycle
+     - outputs in reset, ``STATUS``, counters and ``ERR_ADDR`` read 0, arm cancelled by a core reset and kept through a control reset, invalidate dropped, core traffic untouched
+     - 5, 18, 23
+   * - replay
+     - a miss and three more loads of its line in each bank, then 200 lines loaded four times in a burst
+     - ``FIGURE first_replay_latency_cycles`` (fill return to the first preload valid of those loads), exact counters
+     - 1, 30
+   * - registers
+     - the register map, every ``ERR_INJECT`` value in each channel order, writes to read-only registers, SLVERR reads and writes off the map, reads and writes at once with slow ready, strobed-off invalidate and clear
+     - responses, read-back, counters
+     - 30
+   * - scenarios
+     - the scenarios of ``tests/cases/model_scenarios.rst``
+     - as each scenario states
+     - 
+
+Every run closes by waiting until nothing is owed, then checks that the L2 holds two credits and that ``STATUS`` reads 0. A watchdog stops a run that passes its cycle limit, or that owes transfers while nothing has moved for 20,000 cycles.
+
+Model scenarios
+---------------
+
+Run ``scenarios`` takes each scenario of ``tests/cases/model_scenarios.rst`` in turn, each from a core reset, with lines X, Y, Z, W and V of bank 0 at the addresses that file gives. The L2 answers the oldest request first and only when the scenario lets it. The scenarios' probes of the bank are internal, so the bench checks what the ports show and leaves the probes out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - scenario
+     - checked at the ports
+     - left out
+   * - First replay after a fill
+     - one fill request for X, the load answered with X's data and no err
+     - collision and hold counts of each revision
+   * - Hits to a line just filled
+     - 64 hits of X from ``sload0`` while ``sload1`` misses on Y1, Z2, W3 and V4, with the L2 holding them back; the fourth of those fill requests must come while hits of X are still queued, and every load returns its own line
+     - the MSHR retire bound itself
+   * - Three fills to one set
+     - X, Y and Z loaded twice each with both preload ports held for 32 cycles after the fills, exactly three fill requests, all six loads answered, credits never above two
+     - when Z leaves the return buffer
+   * - More misses than MSHRs
+     - five misses with the L2 holding all returns: exactly four requests after 100 cycles, the fifth only after one fill is released, all five loads answered once
+     -
+   * - Back-to-back fills
+     - X and Y returned in consecutive cycles, both loads answered with their own lines
+     - the fill bus ready and the fill write buffer assertion
+   * - Tag error on a line just filled
+     - TAG armed on bank 0, two loads of X parked, exactly two fill requests, ``CORRECTED_COUNT`` of 1, both loads answered with X's data
+     - when the first MSHR retires
+   * - Tag error with several parked requests
+     - as above with four loads parked
+     - the replay probe
+
+Not covered
+-----------
+
+The bench leaves these out, because the ports cannot show them or the interface does not define them:
+
+- Scan shift (``test_mode`` and ``scan_en`` stay 0). The scan check of the netlists covers it.
+- The 128-entry preload-map rule, because the interface does not say how many entries a wave holds.
+- Two waves in flight with the same tag. Tags are unique in every run, so grants match launches by tag alone.
+- ``CTRL.CLEAR_COUNTERS`` in the same cycle as an increment, and ``ERR_ADDR`` ties inside one bank.
+- Counter wrap at 32 bits.
+- The order of grants, which the interface leaves free.
