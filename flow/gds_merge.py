@@ -54,7 +54,13 @@ for index in top_cell.each_child_cell():
     if name in filled or name not in macros:
         continue
     if empty_allowed and empty_allowed.fullmatch(name):
-        print(f"gds: {name} has no GDS and keeps its LEF view")
+        # Stream a macro with no GDS as its outline alone. Sign-off then takes it as a black box and draws
+        # its LEF pins itself, rather than judging the kit's abstract as drawn metal.
+        macro = layout.cell(index)
+        for layer in layout.layer_indexes():
+            if layout.get_info(layer).name != "DIEAREA":
+                macro.shapes(layer).clear()
+        print(f"gds: {name} has no GDS and is streamed as its outline")
         continue
     missing.append(name)
 if missing:
