@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show, and the plan was then fixed. The first round covered the architecture. The second covered the specification and the interface document that were written from it. The last column names the test or run that covers each case.
+The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show, and the plan was then fixed. The first round covered the architecture. The second covered the specification and the interface document that were written from it; its rows 34 to 36 record changes that layout and simulation forced afterwards, which the third round reviewed. The last column names the test or run that covers each case.
 
 First round
 -----------
@@ -39,7 +39,7 @@ First round
      - high
      - The block pulsed its two initial fill credits after reset. A partner that left reset one cycle later dropped them, halving fill bandwidth or stopping fills.
      - Both sides leave reset holding two credits. A credit returns only when a buffer entry leaves.
-     - bench run test=core_reset (fill request in the first cycle after a core reset)
+     - bench run test=resets (fill request in the first cycle after a core reset)
    * - 6
      - high
      - The top had one scan input and output, so about 19,000 flops formed one chain against the 250-flop limit.
@@ -117,7 +117,7 @@ Second round
      - medium
      - The divider flop had no workable reset: the core reset stopped the control clock, so STATUS could not be read during a core reset, and the control reset stopped its own clock.
      - The divider runs through either reset alone and is initialized only while both resets are asserted. ctrl_clk_out toggles during either reset alone.
-     - bench run test=core_reset (STATUS read during a core reset)
+     - bench run test=resets (STATUS read during a core reset)
    * - 19
      - medium
      - A divider tapped at the root clocked the control registers 200 to 300 ps before the core registers, which cost hold padding on every control-to-core path and broke shift between the domains.
@@ -142,7 +142,7 @@ Second round
      - medium
      - A synchronously reset ready register stays high for the edges after the reset falls, so the interface's promise of no transfer during reset could not hold.
      - The interface counts the reset window from the third clock edge after the reset falls.
-     - bench runs test=core_reset and test=ctrl_reset
+     - bench run test=resets
    * - 24
      - medium
      - A STATUS read issued in the cycle of the invalidate's write response could still read not busy.
@@ -198,3 +198,43 @@ Second round
      - With the control clock taken from a divider flop, control registers in simulation sampled core registers a delta after the shared edge and saw their new values, where silicon sees the old ones: simulation and silicon differed by one core cycle on every core-to-control transfer.
      - The control clock is a gated branch of the core clock: the divider register drives a clock gate's enable, and test_mode its test enable.
      - bench runs test=registers and test=errors; gate-level simulation
+   * - 35
+     - medium
+     - The return crossbar's grant went back into each bank's response-queue pop in the same cycle, a loop that crossed both bank rows for the lower banks and failed setup by 218 ps in the first top layout.
+     - A one-entry bypass skid on each bank's response port in the top makes the bank's resp_ready a flop output. Latency and uncontended throughput are unchanged.
+     - top layout timing; FIGURE hit_latency_cycles and hit_dwords_per_cycle
+
+Third round
+-----------
+
+The third round covered the changes that layout and simulation brought after the second: the gated control clock, the response bypass registers, the reset pipeline and revision B as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 37
+     - high
+     - In revision B a second fill taken in the hold cycle would leave the fill input register without entering the request register, and its MSHR would never retire.
+     - No change: a fill is taken only while the fill write buffer is empty, and a hold needs a pending write, so no fill is taken in a hold cycle. The specification now says so.
+     - by construction in the bank's arbiter; the revision B bench runs pass
+   * - 38
+     - medium
+     - The specification still tapped the divider early for a flop divider's clock-to-output; with a clock gate that would clock the control registers about 50 ps before the core window.
+     - The control clock gate sits on the core tree like any clock gate and the tree after it is balanced into the core window; the divider is an ordinary leaf whose output meets a clock-gating check.
+     - clock insertion and skew script; sign-off clocks and gating checks
+   * - 39
+     - medium
+     - While both resets are asserted the control clock runs at the core rate, which a master that is not itself in reset would see at twice its rate.
+     - The interface requires the AXI master to be in reset whenever both resets are.
+     - bench run test=resets
+   * - 40
+     - low
+     - The specification and the ECO note disagreed on what revision B holds and on the count of new flops.
+     - The specification follows the ECO as built: request and tag stages held, compare bubble, no grants, one new register.
+     - ECO note and equivalence of the ECO netlist with the revision B RTL

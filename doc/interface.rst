@@ -20,7 +20,7 @@ ctrl_clk_out    out the control clock (``clk`` divided by two), forwarded to the
                     master
 =============== === =================================================================
 
-The control clock is ``clk`` with every second pulse removed: its period is two core cycles, it is high for half a core cycle, and its rising edge coincides with every second rising edge of ``clk``. While both resets are asserted it passes every pulse of ``clk``. The AXI4-Lite master must be clocked by ``ctrl_clk_out``, and all ``axi_*`` signals are sampled and driven on its rising edge.
+The control clock is ``clk`` with every second pulse removed: its period is two core cycles, it is high for half a core cycle, and its rising edge coincides with every second rising edge of ``clk``. While both resets are asserted it passes every pulse of ``clk``, so the AXI master must be held in reset whenever both are. The AXI4-Lite master must be clocked by ``ctrl_clk_out``, and all ``axi_*`` signals are sampled and driven on its rising edge.
 
 Each reset is held for at least four cycles of its clock. From the fourth rising edge of ``clk`` after ``core_rst_n`` falls until up to eight core cycles after it rises, every ready output of the core ports is low, every valid output is low and ``fill_rsp_credit`` is low. The core reset clears every valid bit, MSHR, queue, wave slot, counter and ``ERR_ADDR``. The L2 shares the core reset, and both sides leave it holding two fill credits. From the fourth rising edge of ``ctrl_clk_out`` after ``ctrl_rst_n`` falls until up to eight control cycles after it rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are low. The control reset clears the control registers and any transfer in progress on AXI. ``ctrl_clk_out`` keeps toggling through either reset alone.
 

@@ -123,9 +123,9 @@ Fill write collision and the two revisions
 The first replay after a fill reads the new tag and reaches the data stage in the cycle in which the fill write buffer wants the data port. A lookup that hits the line being filled in that cycle (its set and way equal those of the pending fill write) cannot read it yet.
 
 - In revision A, the released netlist, the lookup is replayed as a miss without a new fill request, and the fill data is written in that cycle. The line's way stays held against eviction until every request of the fill, the replayed one included, has completed.
-- In revision B, a late change, the bank compares the lookup's set and way with the pending fill write, gates the data macros' chip select for the lookup, and holds its request, tag and compare stages and the miss queue for one cycle through their existing enables. It also drops the tag macros' chip select in that cycle, so that the tag stage keeps the held lookup's set. The lookup then reads the new line. The change is about 60 gates and two flops a bank, and it shortens the first replay after every fill by one replay round.
+- In revision B, a late change, the bank compares the lookup's set and way with the pending fill write and holds the front of the pipeline for one cycle: the request and tag stages keep their contents through their existing enables, the tag macros' chip select drops so that they keep the held lookup's words, the compare stage takes a bubble, and no lane, replay or miss-queue grant is taken. The data macros do the buffered fill write in that cycle, and the lookup compares again and reads the new line in the next. No fill can arrive in the hold cycle, because a fill is taken only while the fill write buffer is empty and a hold needs a pending write. The change is about 80 gates and one register a bank (the register carries the compare stage's error flags over the hold), and it shortens the first replay after every fill by one replay round.
 
-Revision B is delivered as an ECO on the routed revision A database. The clock tree is frozen, at most 200 cells a bank may be added or moved, and the two new flops join existing clock-tree leaves and scan chains. Both revisions are delivered and signed off.
+Revision B is delivered as an ECO on the routed revision A database. The clock tree is frozen, at most 200 cells a bank may be added or moved, and new flops join existing clock-tree leaves and scan chains. Both revisions are delivered and signed off.
 
 Walker and launch gate
 ----------------------
@@ -233,7 +233,7 @@ A bank core is 3:2 at 52% utilization. Its two data macros sit against the west 
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2% inside a partition from its pins, and 1% in the top from its M7 straps to the partition pins. For the drop, each 64x256 macro draws 2.5 mW and every other macro 1 mW.
 
-The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), split into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any partition clock pin. Skew is at most 100 ps flat across partitions. The divider register is tapped from the trunk early enough for its clock-to-output, the clock gate and the control tree (about 200 ps) to reach the control registers within 714 ps, and late enough that they arrive within the core skew window, which keeps hold between the two domains cheap. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
+The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), split into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any partition clock pin. Skew is at most 100 ps flat across partitions. The control clock gate sits on the core tree like any clock gate, and the tree after it is balanced so that the control registers arrive within the core skew window, at most 714 ps, which keeps setup and hold between the two domains cheap. The divider register is an ordinary core leaf, and its output meets the gate's enable as a clock-gating check. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
 
 Scan
 ----
