@@ -202,6 +202,14 @@ South   ``clk`` at the southwest corner (3 to 6 um from it), ``axi_*``,
 
 The top's pins are on M6 across and M7 upright, above the partitions' layers.
 
+The preload pins are spread over both upper banks in nine slices of equal
+width, starting 10 um in from the outer bank edges. Each slice holds one data
+dword of both ports, and the middle slice holds the masks, waves, registers,
+errors and handshakes of both ports. Left to the pin placer, the 564 pins
+packed into 90 um above the gap between the bank columns, and the return
+crossbar's output registers followed them into the corner where the north
+strip meets that gap, which is where the top's global route overflowed.
+
 Power grid
 ----------
 
@@ -211,8 +219,9 @@ Level         Straps                                       Pins
 Bank          M1 and M2 rails, M5 every 5.4 um, M6 every      M6
               5.4 um
 Walker        M1 and M2 rails, M5 every 2.7 um                M5
-Top           M1 and M2 rails, M5 and M6 every 5.4 um in      M7
-              its own areas, M7 (0.544 um) every 10.8 um
+Top           M1 and M2 rails, M5 every 1.8 um and M6 every   M7
+              5.4 um in its own areas, M7 (0.544 um) every
+              10.8 um
 ============  ===========================================  =====================
 
 The macros' supply pins are M4 lines, which join the M5 straps above them.
@@ -225,6 +234,12 @@ partition, counted from its pins, and 1% in the top, from its M7 straps to
 the partitions' pins. For the drop the data macros count 2.5 mW each and every
 other macro 1 mW. The finish stage of each level computes the drop from the
 level's own pins or top straps and prints it.
+
+In the top's own rows most of the drop is in the rails and their via stacks
+up to M5, and it is largest in the dense rows beside the banks' pins. The
+top's M5 straps therefore stand three times as close as the bank's, which
+roughly halved the drop when the grid alone was changed on one placement.
+Denser M7 straps gained far less.
 
 Clock
 -----
@@ -251,8 +266,10 @@ Mean arrival at the top's registers         367 ps
 The bank registers thus see about 385 ps and the walker's about 377 ps,
 within 20 ps of the top's own registers.
 
-Inside a partition the tree uses SLVT buffers and is bounded to 60 ps of
-skew. The memories' clock pins are taken off the clock before the tree is
+Every level's tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12) and is
+bounded to 60 ps of skew. At the top these three buffers are the only SLVT
+cells that repair may add, because repair otherwise put over a third of the
+top's cells into SLVT, against the limit of 32% at every level. The memories' clock pins are taken off the clock before the tree is
 built, because the tree builder would balance them on a macro tree of their
 own, early against the flops. Each is then driven through a buffer of its
 own beside the pin, from the input of the nearest register leaf buffer, so

@@ -6,6 +6,15 @@ set block_lefs [lmap block $block_masters { format build/%s/views/%s.lef $block 
 set block_libs [lmap block $block_masters { format build/%s/views/%s_%%s.lib $block $block }]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
+# Bar SLVT at the top but for the clock tree's three buffers, because repair otherwise swaps a third of
+# the top's cells to it. The partitions keep theirs.
+foreach initial {A C D F H I M N O S T X} {
+  lappend dont_use_cells ${initial}*_ASAP7_75t_SL
+}
+foreach drive {2 3 4f 5 6f 10 12f 16f 24} {
+  lappend dont_use_cells BUFx${drive}_ASAP7_75t_SL
+}
+
 # Floorplan: 2:1, channels between partitions under 12 um after the partitions snap to the tracks,
 # strips for the top's own logic
 set core_margin 2.16

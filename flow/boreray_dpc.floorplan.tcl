@@ -56,8 +56,30 @@ place_on_grid $walker $core_left $walker_y R0
 
 # Pins: launch and scalar loads west, preload north, fill east, clock at the southwest corner, the rest south
 set_io_pin_constraint -region left:20-[expr {$die_height - 20.0}] -pin_names [get_ports {launch_* sload0_* sload1_*}]
-set_io_pin_constraint -region top:[expr {$bank_left}]-[expr {$die_width - 20.0}] -pin_names [get_ports {preload0_* preload1_*}]
 set_io_pin_constraint -region right:10-[expr {$die_height - 10.0}] -pin_names [get_ports {fill_*}]
+
+# Spread the preload pins over both upper banks in nine slices: one data dword of each port a slice and
+# the ports' other pins in the middle one. Left free, the pins packed into 90 um above the gap between
+# the bank columns and drew the output registers into the corner where the global route overflowed.
+set slice_left [expr {$bank_left + 10.0}]
+set slice_width [expr {(2 * $bank_width + $channel - 20.0) / 9.0}]
+for {set slice 0} {$slice < 9} {incr slice} {
+  set pins {}
+  if {$slice == 4} {
+    foreach port {0 1} {
+      lappend pins {*}[get_ports "preload${port}_mask* preload${port}_wave* preload${port}_sgpr* preload${port}_valid preload${port}_ready preload${port}_err"]
+    }
+  } else {
+    set dword [expr {$slice < 4 ? $slice : $slice - 1}]
+    foreach port {0 1} {
+      for {set bit [expr {32 * $dword}]} {$bit < 32 * ($dword + 1)} {incr bit} {
+        lappend pins [get_ports "preload${port}_data\\\[$bit\\\]"]
+      }
+    }
+  }
+  set left [expr {$slice_left + $slice * $slice_width}]
+  set_io_pin_constraint -region top:[format %.2f $left]-[format %.2f [expr {$left + $slice_width}]] -pin_names $pins
+}
 set_io_pin_constraint -region bottom:3-6 -pin_names [get_ports clk]
 set_io_pin_constraint -region bottom:8-[expr {$die_width - 10.0}] -pin_names [get_ports {axi_* ctrl_clk_out core_rst_n ctrl_rst_n test_mode scan_en scan_in* scan_out*}]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
