@@ -162,3 +162,21 @@ ci-place: $(BUILD)/dpc_bank/05_place.odb
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(HANDOFF)
+
+# Checks that CI runs on every landing
+.PHONY: test
+test:
+	bash scripts/ci.sh
+
+# Whole sign-off of both revisions at every level, then the project's own checks
+SIGNOFF_CONFIGS := dpc_bank dpc_walker boreray_dpc dpc_bank_revb boreray_dpc_revb
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff: handoff eco eco-top
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml -j 4

@@ -247,9 +247,11 @@ The models needed the following rules, which the specification must state.
    waits for too. Only a lookup accepted after the status reads idle is sure
    not to see a line filled before. Software writes invalidate-all only while
    the status reads idle.
-#. An invalidate-all written while the core is in reset starts when the core
-   leaves reset. One in progress at a core reset ends with it, since the reset
-   clears the valid bits, and the status then reads idle.
+#. An invalidate-all written while the core is in reset is dropped, as the
+   interface says. The model lets it start when the core leaves reset, which
+   gives the same contents, because the reset has already cleared the valid
+   bits. One in progress at a core reset ends with it, and the status then
+   reads idle.
 
 Results
 -------
