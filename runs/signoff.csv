@@ -1,0 +1,18 @@
+name,figure,value
+dpc_bank,bench_first_replay_latency_cycles,11
+dpc_bank,bench_hit_dwords_per_cycle,16
+dpc_bank,bench_hit_latency_cycles,8
+dpc_bank,bench_workload_end_ns,1580.8
+dpc_bank,bench_workload_start_ns,671.8
+dpc_bank,cell_area_um2,4041.75
+dpc_bank,core_area_um2,12785
+dpc_bank,die_area_um2,13035.5
+dpc_bank,excepted_endpoints,0
+dpc_bank,exceptions,4
+dpc_bank,hold_slack_ns,0.016016
+dpc_bank,period_ns,0.909
+dpc_bank,power_mw,34.5344
+dpc_bank,setup_slack_ns,0.029635
+dpc_bank,synth_cells,14926
+dpc_bank,timed_endpoints,24946
+dpc_bank,wire_length_um,185332
