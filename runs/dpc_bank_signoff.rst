@@ -19,21 +19,21 @@ Result
   PASS  mutants      2 of 2 items passed, 2922 s
   SIGNOFF PASS dpc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-=============================== =========================== =====================
-figure                           measured                    limit
-=============================== =========================== =====================
-setup slack, func, SS / TT / FF  +29.6 / +113.7 / +163.1 ps  0
-hold slack, func, FF / TT / SS   +16.0 / +34.3 / +49.0 ps    0
-clock latency (SS), skew          175 ps, 26 ps               260 ps (partition share)
-clock slew at registers (TT)     26.6 ps                     60 ps
-static drop                      1.55% (10.9 mV)             2.0% (partition share)
-power, workload window           34.5 mW, 26.7 mW of it SRAM estimate only
-cells placed / synthesized       25,236 / 14,926             63,000 synthesized
-utilization                      59.2%                       -
-DRC, router violations           0, 0                        0
-coverage, lines and branches     100%, 100%                  90%
-mutants, all / control           86.7% / 75%                 85% / 70%
-=============================== =========================== =====================
+=============================== ========================================= ========================
+figure                          measured                                  limit
+=============================== ========================================= ========================
+setup slack, func, SS / TT / FF +29.6 / +113.7 / +163.1 ps                0
+hold slack, func, FF / TT / SS  +16.0 / +34.3 / +49.0 ps                  0
+clock latency (SS) and skew     175 ps and 26 ps                          260 ps (partition share)
+clock slew at registers (TT)    26.6 ps                                   60 ps
+static drop                     1.55% (10.9 mV)                           2.0% (partition share)
+power in the workload window    34.5 mW, of which 26.7 mW SRAM (estimate) none
+cells placed / synthesized      25,236 / 14,926                           63,000 synthesized
+utilization                     59.2%                                     none
+DRC markers, router violations  0, 0                                      0
+coverage, lines and branches    100%, 100%                                90%
+mutants caught, all / control   86.7% / 75%                               85% / 70%
+=============================== ========================================= ========================
 
 Notes
 -----
