@@ -131,3 +131,14 @@ $(ECO_TOP)/final.gds: $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/views/dpc_bank_ss.lib 
 	$(call run_gds,boreray_dpc)
 eco-top: $(ECO_TOP)/final.gds
 .PHONY: eco-top
+
+# Hand-off views of revision B: the bank's own, and the top's GDS with the revision B banks
+ECO_HANDOFF := $(BUILD)/handoff/revision_b
+eco-handoff: $(ECO_LEVEL)/views/dpc_bank_ss.lib $(ECO_TOP)/final.gds
+	@mkdir -p $(ECO_HANDOFF)/dpc_bank $(ECO_HANDOFF)/boreray_dpc
+	@cp $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/final.v $(ECO_LEVEL)/final.spef $(ECO_LEVEL)/views/* $(ECO_HANDOFF)/dpc_bank/
+	@cp constraints/dpc_bank.func.sdc constraints/dpc_bank.shift.sdc $(ECO_HANDOFF)/dpc_bank/
+	@cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/boreray_dpc/
+	@echo "revision B hand-off views in $(ECO_HANDOFF)"
+handoff: eco-handoff
+.PHONY: eco-handoff
