@@ -6,7 +6,7 @@ boreray-dpc is delivered as one hardened block, ``boreray_dpc``, placed 96 times
 Deliverables
 ------------
 
-``make handoff`` builds every view into ``build/handoff/<revision>/<level>/``. Revision A is the released netlist, and revision B carries the late change to the fill-write collision (section ECO revision B). Both revisions have the same pins, outline, clock tree and power grid.
+``make handoff`` builds every view of revision A into ``build/handoff/<level>/`` and those of revision B into ``build/handoff/revision_b/``. Revision A is the released netlist, and revision B carries the late change to the fill-write collision (the ECO note). Both revisions have the same pins, outline, clock tree and power grid. Revision B changes only the bank, so its hand-off holds the bank's views and the top's GDS merged with the revision B banks.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ Deliverables
      - ``<level>.spef``
      - extracted from the final layout
    * - constraints
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - one file a mode
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``<level>.flow.sdc``
+     - one file a sign-off mode, and the flow's own
 
 Clocks and resets
 -----------------
@@ -52,3 +52,13 @@ Scan
 ----
 
 The block has 148 scan chains, one bit a chain on ``scan_in`` and ``scan_out``. Each holds at most 250 flops, and every chain inverts once per flop because the scan flops store their input inverted. The chain list of each level, with lengths and polarities, is written to ``build/<level>/scan_chains.tsv``.
+
+Outline and pins
+----------------
+
+The top is 510.8 x 255.4 um. The walker sits at the west edge and the four banks form a 2 x 2 array east of it, the upper row unmirrored and the lower row mirrored about the x axis, with 12 um channels. Launch, grant and scalar-load pins are on the west edge, preload pins on the north edge in nine groups over the upper banks, fill pins on the east edge, and control, clock, reset and test pins on the south edge, with ``clk`` at the southwest corner.
+
+State of this delivery
+----------------------
+
+The bank is signed off. The walker and both revisions of the top are not, and the top misses setup and routing: the README gives the state and the open items, which bind any use of these views.
