@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``boreray_dpc_tb`` drives every port of ``boreray_dpc`` as ``doc/interface.rst`` describes and checks every output against a reference model. It never looks inside the design, so the same bench runs on the RTL, on the synthesized netlist and on the routed netlist. Each run is chosen by plusargs, prints its progress as it goes, reports every mismatch with ``$error`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The top-level testbench ``boreray_dpc_tb`` drives every port of ``boreray_dpc`` as the interface document describes and checks every output against a reference model. It never looks inside the design, so the same bench runs on the RTL, on the synthesized netlist and on the routed netlist. Each run is chosen by plusargs, prints its progress as it goes, reports every mismatch with ``$error`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Running the bench
 -----------------
@@ -71,7 +71,7 @@ Checks
    :widths: 60 40
 
    * - check
-     - rule in ``doc/interface.rst``
+     - rule in the interface document
    * - every scalar load gets one transfer on its own port, in any order
      - Scalar loads: data, mask ``8'hff``, wave, SGPR, err
    * - every launch preload is expected, once, on port ``wave[0]``
@@ -110,7 +110,7 @@ Counters are compared exactly where only scalar loads ran since the last clear: 
 Runs
 ----
 
-The review items are those of ``doc/design_review.rst``.
+The review items are the rows of the design review.
 
 .. list-table::
    :header-rows: 1
