@@ -213,16 +213,14 @@ strip meets that gap, which is where the top's global route overflowed.
 Power grid
 ----------
 
-============  ===========================================  =====================
-Level         Straps                                       Pins
-============  ===========================================  =====================
-Bank          M1 and M2 rails, M5 every 5.4 um, M6 every      M6
-              5.4 um
-Walker        M1 and M2 rails, M5 every 2.7 um                M5
-Top           M1 and M2 rails, M5 every 1.8 um and M6 every   M7
-              5.4 um in its own areas, M7 (0.544 um) every
-              10.8 um
-============  ===========================================  =====================
+====== ============================================================ ====
+Level  Straps                                                       Pins
+====== ============================================================ ====
+Bank   M1 and M2 rails, M5 every 5.4 um, M6 every 5.4 um            M6
+Walker M1 and M2 rails, M5 every 2.7 um                             M5
+Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas, M7 M7
+       (0.544 um) every 10.8 um
+====== ============================================================ ====
 
 The macros' supply pins are M4 lines, which join the M5 straps above them.
 Over a bank the top has only M7, whose straps join the bank's M6 pins with
@@ -236,10 +234,12 @@ other macro 1 mW. The finish stage of each level computes the drop from the
 level's own pins or top straps and prints it.
 
 In the top's own rows most of the drop is in the rails and their via stacks
-up to M5, and it is largest in the dense rows beside the banks' pins. The
-top's M5 straps therefore stand three times as close as the bank's, which
-roughly halved the drop when the grid alone was changed on one placement.
-Denser M7 straps gained far less.
+up to M5, and it is largest in the dense rows beside the banks' pins. M5
+straps three times as close as the bank's roughly halved the drop when the
+grid alone was changed on one placement, but they took the vertical tracks of
+the channel between the bank columns and the route did not converge, so the
+top keeps M5 every 5.4 um and its drop (1.48% in the flow's own analysis)
+stays open. Denser M7 straps gained far less.
 
 Clock
 -----
@@ -247,9 +247,8 @@ Clock
 The core clock enters at the southwest corner. Its insertion delay is split
 into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any
 partition clock pin, against 595 ps in all. The control clock comes from a
-clock gate that passes every second pulse and is tapped from the trunk near
-the root, so that the gate, its enable flop and the control tree fit within
-714 ps. The limit on skew is 100 ps across the partitions. The top's tree
+clock gate that passes every second pulse; the gate sits on the core tree
+like any clock gate, and the control registers must arrive within 714 ps. The limit on skew is 100 ps across the partitions. The top's tree
 takes each partition's clock pin as a sink with the partition's own latency,
 which its timing view carries.
 
@@ -260,7 +259,7 @@ Bank insertion (its slow timing view)       187 to 217 ps
 Walker insertion (its slow timing view)     140 to 171 ps
 ``clk`` to the bank clock pins              180 to 190 ps
 ``clk`` to the walker clock pin             222 ps
-Mean arrival at the top's registers         367 ps
+Mean arrival at the top's registers         367 ps (latest 546 ps in the landed top)
 ==========================================  =========================
 
 The bank registers thus see about 385 ps and the walker's about 377 ps,
