@@ -94,19 +94,19 @@ The last run started from the revision A bank that the flow had routed just befo
 ================================= ===================== =====================
 figure                            revision A (start)    revision B (ECO)
 ================================= ===================== =====================
-cells added                                             136
+cells added                                             138
 cells moved                                             0
 cells resized                                           0
 cells removed                                           3
-nets routed again                                       272
-worst setup slack, ps             26.7                  29.0
-worst hold slack, ps              17.8                  11.1
+nets routed again                                       274
+worst setup slack, ps             26.7                  29.3
+worst hold slack, ps              17.8                  12.3
 routing violations                0                     0
 antenna violations                                      0
 longest scan chain, flops         202                   203
 ================================= ===================== =====================
 
-Cells added and moved together stay within the limit of 200. Of the 136 added cells, 79 come from the patch (30 choices, their selects, copied gates and the new register), 9 are copies of the patch's two tie cells that the repair made, and 48 are buffers of the setup repair. The 3 removed cells computed the compare error flags of revision A, which the patch replaces. Fill was taken out and put back: 26,939 of the 27,164 fill cells stand as before. The slacks are estimates, because the SRAMs have typical Liberty only.
+Cells added and moved together stay within the limit of 200. Of the 138 added cells, 79 come from the patch (30 choices, their selects, copied gates and the new register) and the rest are copies of the patch's tie cells and buffers of the setup repair. The 3 removed cells computed the compare error flags of revision A, which the patch replaces. Fill was taken out and put back: 26,938 of the 27,164 fill cells stand as before. The slacks are estimates, because the SRAMs have typical Liberty only.
 
 ================================================= ============ ============
 testbench figure                                  revision A   revision B

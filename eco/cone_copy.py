@@ -368,15 +368,29 @@ class Design:
             sys.exit(f"cone_copy: {len(self.gates) - len(order)} gates sit on a combinational loop")
         self.gates = order
 
+    def port_buffer_output(self, port):
+        # Take the net behind the port's own buffer, because every port must meet a buffer before any logic
+        for instance, pins in self.pins.items():
+            cell = self.cells.get(self.netlist.instances[instance][0])
+            if cell is None or cell.kind != "logic" or len(cell.inputs) != 1:
+                continue
+            if list(cell.outputs.values()) == [cell.inputs[0]] and pins.get(cell.inputs[0]) == port:
+                return pins[list(cell.outputs)[0]]
+        return port
+
     def buffer_root(self, net):
-        # Walk back over plain buffers to the net that the logic drives
+        # Walk back over plain buffers to the net that the logic drives. Stop at the output of a port's
+        # own buffer, because every port must meet a buffer before any logic.
         while net in self.driver:
             instance, _ = self.driver[net]
             master = self.netlist.instances[instance][0]
             cell = self.cells[master]
             if cell.kind != "logic" or len(cell.inputs) != 1 or list(cell.outputs.values()) != [cell.inputs[0]]:
                 break
-            net = self.pins[instance][cell.inputs[0]]
+            upstream = self.pins[instance][cell.inputs[0]]
+            if upstream not in self.driver:
+                break
+            net = upstream
         return net
 
     def simulate(self, stimulus, width):
@@ -736,7 +750,7 @@ def main():
         # with a synchronous reset may use the signal gated by the reset, so that their old input keeps the reset.
         selects = [(signal, high, low)]
         if arguments.split_reset:
-            reset_net = start.buffer_root(arguments.split_reset)
+            reset_net = start.port_buffer_output(arguments.split_reset)
             reset_value = start_values[reset_net]
             gated = add_cell(f"AND2x2_{library}", {"A": high, "B": reset_net}, "split", "Y")
             selects.append((signal & reset_value, gated, None))

@@ -14,7 +14,7 @@ record               level         stage          WNS (ps) TNS (ps) hold (ps) ov
 bank_first_layouts   dpc_bank      finish (16:41) +37      0        +6.5      0          0        22,504 cells clock insertion 286 ps
 bank_first_layouts   dpc_bank      finish (18:00) +26.6    0        +17.8     0          0        25,236 cells flow figures
 dpc_bank_signoff     dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS
-dpc_bank_revb_eco    dpc_bank rev. ECO, finish    +28.9    0        +11.1     0          0        +136 cells   equivalence proved
+dpc_bank_revb_eco    dpc_bank rev. ECO, finish    +29.3    0        +12.3     0          0        +138 cells   equivalence proved
                      B
 macro_pin_drc        dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
 top_return_loop      boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
