@@ -16,3 +16,20 @@ dpc_bank,setup_slack_ns,0.029635
 dpc_bank,synth_cells,14926
 dpc_bank,timed_endpoints,24946
 dpc_bank,wire_length_um,185332
+dpc_walker,bench_first_replay_latency_cycles,11
+dpc_walker,bench_hit_dwords_per_cycle,16
+dpc_walker,bench_hit_latency_cycles,8
+dpc_walker,bench_workload_end_ns,1580.8
+dpc_walker,bench_workload_start_ns,671.8
+dpc_walker,cell_area_um2,2060.52
+dpc_walker,core_area_um2,4269.32
+dpc_walker,die_area_um2,4411.62
+dpc_walker,excepted_endpoints,0
+dpc_walker,exceptions,4
+dpc_walker,hold_slack_ns,0.012372
+dpc_walker,period_ns,0.909
+dpc_walker,power_mw,18.7552
+dpc_walker,setup_slack_ns,0.033115
+dpc_walker,synth_cells,12090
+dpc_walker,timed_endpoints,9488
+dpc_walker,wire_length_um,77502.9
