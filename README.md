@@ -12,8 +12,8 @@ Figures come from the runs named in the last column, at the commits given there;
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps | +33.1 ps | -227.6 ps (open) | bank, walker: sign-off; top: flow, after routing |
-| hold at FF | 0 ps | +16.0 ps | +12.4 ps | +10.1 ps | as above |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps | +33.1 ps | -265 ps (open) | sign-off (the top's run partial) |
+| hold at FF | 0 ps | +16.0 ps | +12.4 ps | -13.7 ps in shift (open) | as above |
 | hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run, RTL and the bank's netlists |
 | hit latency | at most 9 cycles | 8 | | | as above |
 | clock insertion | 595 ps to a register, 260 ps inside a partition | 175 ps | 122 ps | 546 ps to top registers, 161 ps to bank clock pins | bank, walker: sign-off; top: flow |
@@ -26,11 +26,11 @@ Figures come from the runs named in the last column, at the commits given there;
 | revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | ECO script, equivalence proved |
 | sign-off verdict | SIGNOFF PASS | PASS | FAIL on mutants only (open) | not run whole (open) | |
 
-The bank's sign-off run is recorded in [runs/dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) (commit 5b06a45, figures in runs/signoff.csv). The walker's run (commit bd72d25's tree at 20:49, the same layout) passes 26 checks and fails only on mutants: 14 of 30 caught against 85%, because the top's testbench rarely drives several done events for one wave slot in one cycle. The top's figures are those of its landed layout (commit a8492aa).
+The bank's sign-off run is recorded in [runs/dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) (commit 5b06a45, figures in runs/signoff.csv). The walker's run (started at 20:48 on commit 5aee965, on the layout of 17:51 with its GDS merged again at 19:58) passes 26 checks and fails only on mutants: 14 of 30 caught against 85%, because the top's testbench rarely drives several done events for one wave slot in one cycle. The top's figures are those of its landed layout (commit a8492aa) and its partial sign-off run, recorded in [runs/top_signoff_partial.rst](runs/top_signoff_partial.rst).
 
 ## Open items
 
-- **Top level.** The top reaches GDS only with its global-route overflow forced through: 9 gcell edges stay over capacity and 304 detailed-route violations remain, at the two ends of the 12 um channel between the bank columns, which the lower banks' responses (286 wires each) and their repair buffers cross. Setup misses by 228 ps on wires across the die (the banks' fill requests to the fill port in the east strip, the preload output registers), since SLVT is barred for logic at the top to meet the 32% limit. The flow's own static drop reads 1.48% against the top's 1% share. Sign-off's power and IR stopped on its own extraction of an earlier top layout (an empty connection list on one net, STA-1670). The next steps are a fill port nearer the banks' fill-request pins or a register stage on those wires, and M5 straps dense in the strips but not in the channels. See [runs/top_closure.rst](runs/top_closure.rst).
+- **Top level.** The top reaches GDS only with its global-route overflow forced through: 9 gcell edges stay over capacity and 304 detailed-route violations remain, at the two ends of the 12 um channel between the bank columns, which the lower banks' responses (286 wires each) and their repair buffers cross. Setup misses by 265 ps in sign-off (228 ps in the flow) on wires across the die and at the preload ready's fan-out (the banks' fill requests to the fill port in the east strip, the preload output registers), since SLVT is barred for logic at the top to meet the 32% limit. The flow's own static drop reads 1.48% against the top's 1% share. Sign-off's power and IR stopped on its own extraction of an earlier top layout (an empty connection list on one net, STA-1670). The next steps are a fill port nearer the banks' fill-request pins or a register stage on those wires, and M5 straps dense in the strips but not in the channels. See [runs/top_closure.rst](runs/top_closure.rst).
 - **Top-level checks that wait on a signed-off top:** flat timing across the hierarchy, clock insertion and skew flat, scan shift and known outputs on the top's final netlist (listed in signoff/pending under the project's own keys).
 - **Revision B:** built and proved equal to its RTL, with 138 cells added and none moved, but its whole sign-off runs (bank and top) have not been run. The top of revision B inherits the top's open items.
 - **Walker mutants:** 14 of 30 caught against the bar of 85%; the survivors need tests that aim at several done events for one slot in one cycle, the map pool's free search and the age matrix.
