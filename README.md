@@ -4,7 +4,7 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** The bank is signed off (SIGNOFF PASS). The walker is routed clean and passes every sign-off check but mutants. The top is routed only with the global route's overflow forced through and does not close. Revision B of the bank is built by ECO, proved equal to its RTL and passes its frozen, timing, routing, DRC and LVS checks, but has had no whole sign-off run. The open items below list what is missing.
+**Status: not signed off.** The bank is signed off (SIGNOFF PASS). The walker is routed clean and passes every sign-off check but mutants. The top is routed only with the global route's overflow forced through and does not close. Revision B of the bank is built by ECO, proved equal to its RTL and passes 19 sign-off checks, frozen, timing, electrical, routing, DRC and LVS among them, but has had no whole sign-off run. The open items below list what is missing.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The bank's sign-off run is recorded in [runs/dpc_bank_signoff.rst](runs/dpc_bank
 
 - **Top level.** The top reaches GDS only with its global-route overflow forced through: 9 gcell edges stay over capacity and 304 detailed-route violations remain, at the two ends of the 12 um channel between the bank columns, which the lower banks' responses (286 wires each) and their repair buffers cross. Setup misses by 265 ps in sign-off (228 ps in the flow) on wires across the die and at the preload ready's fan-out (the banks' fill requests to the fill port in the east strip, the preload output registers), since SLVT is barred for logic at the top to meet the 32% limit. The flow's own static drop reads 1.48% against the top's 1% share. Sign-off's power and IR stopped on its own extraction of an earlier top layout (an empty connection list on one net, STA-1670). The next steps are a fill port nearer the banks' fill-request pins or a register stage on those wires, and M5 straps dense in the strips but not in the channels. See [runs/top_closure.rst](runs/top_closure.rst).
 - **Top-level checks that wait on a signed-off top:** flat timing across the hierarchy, clock insertion and skew flat, scan shift and known outputs on the top's final netlist (listed in signoff/pending under the project's own keys).
-- **Revision B:** built and proved equal to its RTL, with 138 cells added and none moved, but its whole sign-off runs (bank and top) have not been run. The top of revision B inherits the top's open items.
+- **Revision B:** built and proved equal to its RTL, with 138 cells added and none moved; a partial sign-off of the bank passes 19 checks ([runs/dpc_bank_revb_signoff_partial.rst](runs/dpc_bank_revb_signoff_partial.rst)), but the whole runs of the bank and the top of revision B have not been made. The top of revision B inherits the top's open items.
 - **Walker mutants:** 14 of 30 caught against the bar of 85%; the survivors need tests that aim at several done events for one slot in one cycle, the map pool's free search and the age matrix.
 - **Sign-off tool:** nothing found wrong with the command.
 
