@@ -8,24 +8,28 @@ Table of runs
 
 Times are in ps at the slow corner (SS) for setup and at the fast corner (FF) for hold, as the flow's stage report or the sign-off report gives them. TNS is the sum of the negative setup slacks. Overflow is the global router's total overflow, and DRC is the number of markers that the detailed router's check leaves. Area is the standard-cell area in um2, macros left out, or the cell count where the run reported only that. A figure that rests on a typical-only SRAM view or on an abstract of a partition is an estimate, and its row says so in the record.
 
-==================== ============= ============== ======== ======== ========= ========== ======== ============ ======================
-record               level         stage          WNS (ps) TNS (ps) hold (ps) overflow   DRC      area         note
-==================== ============= ============== ======== ======== ========= ========== ======== ============ ======================
-bank_first_layouts   dpc_bank      finish (16:41) +37      0        +6.5      0          0        22,504 cells clock insertion 286 ps
-bank_first_layouts   dpc_bank      finish (18:00) +26.6    0        +17.8     0          0        25,236 cells flow figures
-dpc_bank_signoff     dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS
-dpc_bank_revb_eco    dpc_bank rev. ECO, finish    +29.3    0        +12.3     0          0        +138 cells   equivalence proved
-                     B
-macro_pin_drc        dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
-top_return_loop      boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
-                                                                                                               registers
-top_crosstalk_repair boreray_dpc   global route   about    -        -         high       -        +56,000      crosstalk repair on
-                                                  -4,000                                          buffers
-top_channel_overflow boreray_dpc   global route   -74      -        +15       18% of die -        -            estimates
-                                                                              to 2 edges
-top_closure          boreray_dpc   GDS, forced    -106     -3,486   +2.4      2 edges    705      36,972 cells before
-top_closure          boreray_dpc   GDS, forced    -228     -130,439 +10.1     9 edges    304      39,481 cells landed layout
-==================== ============= ============== ======== ======== ========= ========== ======== ============ ======================
+============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
+record                        level         stage          WNS (ps) TNS (ps) hold (ps) overflow   DRC      area         note
+============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
+bank_first_layouts            dpc_bank      finish (16:41) +37      0        +6.5      0          0        22,504 cells clock insertion 286 ps
+bank_first_layouts            dpc_bank      finish (18:00) +26.6    0        +17.8     0          0        25,236 cells flow figures
+dpc_bank_signoff              dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS
+dpc_bank_revb_eco             dpc_bank rev. ECO, finish    +29.3    0        +12.3     0          0        +138 cells   equivalence proved
+                              B
+dpc_bank_revb_signoff_partial dpc_bank rev. sign-off,      +31.0    0        +14.9     0          0        +138 cells   19 checks pass
+                              B             partial
+macro_pin_drc                 dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
+top_return_loop               boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
+                                                                                                                        registers
+top_crosstalk_repair          boreray_dpc   global route   about    -        -         high       -        +56,000      crosstalk repair on
+                                                           -4,000                                          buffers
+top_channel_overflow          boreray_dpc   global route   -74      -        +15       18% of die -        -            estimates
+                                                                                       to 2 edges
+top_closure                   boreray_dpc   GDS, forced    -106     -3,486   +2.4      2 edges    705      36,972 cells before
+top_closure                   boreray_dpc   GDS, forced    -228     -130,439 +10.1     9 edges    304      39,481 cells landed layout
+top_signoff_partial           boreray_dpc   sign-off,      -265     -        -13.7     9 edges    304      39,481 cells 5 checks fail
+                                            partial
+============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
 -----------
