@@ -14,16 +14,16 @@ Figures come from the runs named in the last column, at the commits given there;
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps | +33.1 ps | -265 ps (open) | sign-off (the top's run partial) |
 | hold at FF | 0 ps | +16.0 ps | +12.4 ps | -13.7 ps in shift (open) | as above |
-| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run, RTL and the bank's netlists |
+| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run in the bank's sign-off run (commit 5b06a45), RTL and the bank's netlists |
 | hit latency | at most 9 cycles | 8 | | | as above |
 | clock insertion | 595 ps to a register, 260 ps inside a partition | 175 ps | 122 ps | 546 ps to top registers, 161 ps to bank clock pins | bank, walker: sign-off; top: flow |
 | skew | 100 ps | 26 ps | 15 ps | not measured flat | sign-off; flat script not run on a signed-off top |
-| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 510.8 x 255.4 um, channels 11.9 um | floorplan check |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 | 12 of at most 189 | 24 of at most 190, 148 in all | flow chain lists, scan shift check |
-| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow |
+| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 510.8 x 255.4 um, channels 11.9 um | floorplan check, same layouts |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 | 12 of at most 189 | 24 of at most 190, 148 in all | flow chain lists and scan shift check, layouts of commits 19ae3d4 (partitions) and a8492aa (top) |
+| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow, same layouts |
 | static IR drop | 2% a partition, 1% top | 1.55% | 0.46% | 1.48% (open, flow) | bank, walker: sign-off; top: flow |
 | DRC and LVS | no error beyond a stock block's | clean | clean | 304 routing violations (open) | sign-off; top: router |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | ECO script, equivalence proved |
+| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | ECO script and partial sign-off (commit bd72d25), equivalence proved |
 | sign-off verdict | SIGNOFF PASS | PASS | FAIL on mutants only (open) | not run whole (open) | |
 
 The bank's sign-off run is recorded in [runs/dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) (commit 5b06a45, figures in runs/signoff.csv). The walker's run (started at 20:48 on commit 5aee965, on the layout of 17:51 with its GDS merged again at 19:58) passes 26 checks and fails only on mutants: 14 of 30 caught against 85%, because the top's testbench rarely drives several done events for one wave slot in one cycle. The top's figures are those of its landed layout (commit a8492aa) and its partial sign-off run, recorded in [runs/top_signoff_partial.rst](runs/top_signoff_partial.rst).
