@@ -2,13 +2,16 @@
 #
 # Run as: klayout -zz -rd def_file=.. -rd out_file=.. -rd tech_file=.. -rd lef_files=".." \
 #         -rd gds_files=".." -rd allow_empty=REGEX -rd top=NAME -r flow/gds_merge.py
+import os
 import re
 import sys
 
 import pya
 
-lef_list = lef_files.split()
-gds_list = gds_files.split()
+# The reader takes LEF paths from the DEF's folder, and a block that it misses becomes an empty macro whose
+# flipped copies land a block height too low, so every path is made absolute
+lef_list = [os.path.abspath(path) for path in lef_files.split()]
+gds_list = [os.path.abspath(path) for path in gds_files.split()]
 empty_allowed = re.compile(allow_empty) if allow_empty else None
 
 # Read the DEF with the platform's layer map and the LEF views
