@@ -29,6 +29,12 @@ top_closure                   boreray_dpc   GDS, forced    -106     -3,486   +2.
 top_closure                   boreray_dpc   GDS, forced    -228     -130,439 +10.1     9 edges    304      39,481 cells landed layout
 top_signoff_partial           boreray_dpc   sign-off,      -265     -        -13.7     9 edges    304      39,481 cells 5 checks fail
                                             partial
+top_strips_and_repeaters      boreray_dpc   global route   -277     -85,409  +7.1      6 edges    -        16,154 cells strips 24/40 um,
+                                                                                                                        hold margin 5 ps
+top_strips_and_repeaters      boreray_dpc   finish         -194     -36,716  +7.5      -          332      35,062 cells same, routed; not
+                                                                                                                        adopted
+top_strips_and_repeaters      boreray_dpc   global route   -572     -133,228 +8.5      11 edges   -        19,526 cells lane repeaters and
+                                                                                                                        fill queues (RTL)
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
