@@ -57,11 +57,14 @@ byte address                  contents
 ``0x0001_0000_0000``          hot pool: 16 lines that stay cached
 ``0x0002_0000_0000``          wide pool: 4096 lines with scrambled tag bits [39:18], mostly misses
 ``0x0003_0000_0000``          same-set pool: six lines of set 0 in each bank (the crossing pool uses the wide pool's lines)
+``0x0005_0000_0000``          spread lines, one per entry of a spread table (below)
 ``0x0E00_0000_0000``          poisoned lines, which the L2 returns with ``fill_rsp_err``
 ``0x7000_0000_0000``          bind tables, whose contents never change
 ============================= ===================================================================================
 
 In a bind table, bits [43:40] of the table address select poison (``E``: both lines, ``D``: odd lines only), bits [39:36] the pool that its descriptors point into, and bit 35 a table whose entry 7 runs past SGPR 127. Entries of the crossing pool start at the last dword of a line and take 2 to 8 dwords, so a wave of 16 such entries touches 32 lines. Entry ``i`` writes SGPRs from ``8 * i`` (from ``64 + 8 * i`` with bit 35), so every launch preload of a wave has its own SGPR. Its dword count, offset and descriptor address come from a hash, and bits [63:56] hold noise that the block must ignore. Descriptors cross half-line and line boundaries.
+
+Spread tables (pool 6) are used only by the directed launch cases. Bits [11:7] of the table address give a cache set and bits [19:16] a mask of banks, and entry ``i`` lies inside one line of its own, in that set of the ``i``-th bank of the mask. Bits [23:20] move every line to a new round. A wave launched with one entry per bank therefore needs exactly one fetch per entry, and the 32 waves of one round never put more than two lines, tables included, into one set.
 
 Checks
 ------
@@ -105,7 +108,7 @@ Checks
    * - hit latency at most 9 cycles, 16 dwords per cycle with two hit streams
      - Scalar loads
 
-Counters are compared exactly where only scalar loads ran since the last clear: ``HIT_COUNT + MISS_COUNT`` equals the loads, ``FILL_COUNT`` equals the L2's returns, and ``POISON_COUNT`` equals the loads that returned poison. Where launches ran, the bench knows only a lower bound of the lookups (loads, launch preloads and table halves read) and of the poison reads.
+Counters are compared exactly where only scalar loads ran since the last clear: ``HIT_COUNT + MISS_COUNT`` equals the loads, ``FILL_COUNT`` equals the L2's returns, and ``POISON_COUNT`` equals the loads that returned poison. Where launches ran, the bench knows only a lower bound of the lookups (loads, launch preloads and table halves read) and of the poison reads. The spread case of run ``launch`` is the exception, because every line it touches is placed so that nothing is evicted: after an invalidate and with the tables cached, every table read, scalar load and launch preload must hit and every fetch must miss, so ``HIT_COUNT``, ``MISS_COUNT`` and ``FILL_COUNT`` are compared exactly. A wave that is released before its fetches are done sends launch preloads that miss, which this comparison shows.
 
 Runs
 ----
@@ -141,8 +144,8 @@ The review items are the rows of the design review.
      - progress, counters
      - 3, 33
    * - launch
-     - 40 small launches with grants held, large launches with slow fills, two waves of 16 entries that each cross a line with the fills held, every count 0 to 31, poisoned tables and descriptors, SGPR wrap, preload ready at 5%, then launches mixed with loads
-     - 32-slot rule (32 waves held, the 33rd refused), ``launch_req_ready`` from state only
+     - 40 small launches with grants held, large launches with slow fills, two waves of 16 entries that each cross a line with the fills held, every count 0 to 31, poisoned tables and descriptors, SGPR wrap, preload ready at 5%, then launches mixed with loads, then the walker cases below
+     - 32-slot rule (32 waves held, the 33rd refused), ``launch_req_ready`` from state only, exact counters of the spread waves
      - 21, 25, 26, 31, 32
    * - errors
      - hit and miss counts, DATA and CHECK flips in every bank, TAG flips in an empty set, beside a cached line and with four loads parked, DATA and CHECK together, an arm kept while the other banks fill, arming an idle bank, disarming, byte strobes, L2 poison alone and with flips armed, one arm with two fills back to back
@@ -168,6 +171,28 @@ The review items are the rows of the design review.
      - the scenarios of ``tests/cases/model_scenarios.rst``
      - as each scenario states
      - 
+
+Walker cases
+~~~~~~~~~~~~
+
+Run ``launch`` ends with three directed cases of the launch gate, in the order of the table, with the full map run before and after the spread waves. In each the grants are held until every launch of the case is in, so that the waves take the slots in launch order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - case
+     - drives
+     - aims at
+   * - empty waves
+     - 32 launches of count 0 with the grants held, so that every slot must release a wave with no fetch and no table read
+     - a slot whose counter is not zero after reset, or whose zero test needs a done event
+   * - full map, twice
+     - four granted empty waves fill the grant queue and two more hold both preload ports, then four waves of 16 line-crossing entries take all 128 map entries and a fifth waits, and the grants are opened once the walks have stopped fetching
+     - the free-entry search and the release of entries high in the pool (every entry in use at once, and again after they were given back), and map entries counted free twice
+   * - spread waves
+     - after an invalidate, one spread wave per slot (three lines for slot 21, two for slot 24, one for the rest) with the fills answered after 600 to 900 cycles, while both load ports read the cached tables
+     - a wave released before its counter reaches zero (several done events, counts of three, counters that move without a done event), and a slot whose walk looks complete before its table is read
 
 Every run closes by waiting until nothing is owed, then checks that the L2 holds two credits and that ``STATUS`` reads 0. A watchdog stops a run that passes its cycle limit, or that owes transfers while nothing has moved for 20,000 cycles.
 
@@ -205,14 +230,18 @@ Run ``scenarios`` takes each scenario of ``tests/cases/model_scenarios.rst`` in 
      - as above with four loads parked
      - the replay probe
 
+Run ``scenarios`` ends with a case of the design review, not of the models: a held lookup beside another set. Line A (set 3 of bank 0) is filled while ``sload1`` reads line B (set 4, the same 8 KB region and so the same tag) in every cycle, and A's single parked load replays right behind B's reads. Eight rounds vary the L2's delay from 0 to 3 cycles and leave the other way of set 3 as the victim in every second round, so that in some rounds A lands in another way than B. A bank that compared the held lookup with set 4's tags would answer A with the line in the other way of set 3, which the reference model rejects. All 25 loads of a round must be answered. The case matters in revision B, where the first replay after a fill is held for one cycle, and passes in both revisions.
+
 Not covered
 -----------
 
 The bench leaves these out, because the ports cannot show them or the interface does not define them:
 
 - Scan shift (``test_mode`` and ``scan_en`` stay 0). The scan check of the netlists covers it.
-- The 128-entry preload-map rule, because the interface does not say how many entries a wave holds.
+- More than 128 preload entries. The walker cases hold exactly 128, which the specification's one entry per half-line gives, but the bench cannot see when an admitted wave is kept waiting for entries.
 - Two waves in flight with the same tag. Tags are unique in every run, so grants match launches by tag alone.
 - ``CTRL.CLEAR_COUNTERS`` in the same cycle as an increment, and ``ERR_ADDR`` ties inside one bank.
 - Counter wrap at 32 bits.
-- The order of grants, which the interface leaves free.
+- The order of grants, which the interface leaves free, so a change of the age order among waves that are ready together cannot be seen.
+- Launch latency, which no rule bounds, so a wave released a cycle late cannot be seen.
+- A wave released while its last fetch still waits in the walker's own lane register. The spread case shows such a release in the counters, but the bench cannot hold the walker's lane at the moment the walk of a given slot completes, so the case is left to chance.

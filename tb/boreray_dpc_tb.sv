@@ -553,6 +553,43 @@ module boreray_dpc_tb;
     u_launch.push(tag, vmid, table_address, count);
   endtask
 
+  // Pick a free launch tag for one preload port, or 0 when none is free
+  function automatic logic [7:0] free_tag_on(input int port);
+    logic [7:0] tag;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      tag = {1'b1, 6'(next_random(TEST_STREAM)), 1'(port)};
+      if (!tag_busy[tag]) return tag;
+    end
+    return 8'h00;
+  endfunction
+
+  // Queue a launch whose preloads go to one port
+  task automatic launch_on(input int port, input logic [3:0] vmid, input logic [47:6] table_address,
+                           input logic [4:0] count);
+    logic [7:0] tag;
+    tag = free_tag_on(port);
+    while (tag == 8'h00) begin
+      cycles(4);
+      tag = free_tag_on(port);
+    end
+    tag_busy[tag] = 1'b1;
+    u_launch.push(tag, vmid, table_address, count);
+  endtask
+
+  // Wait until the block has accepted a number of launches in all
+  task automatic wait_launches(input longint total, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (u_ref.launches_accepted < total) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %0d launches still waiting after %0d cycles", what, total - u_ref.launches_accepted,
+                       limit));
+        return;
+      end
+    end
+  endtask
+
   // Pick a launch: table pool, poison, count, and sometimes a table used before
   task automatic random_launch(input int pool, input int poison_percent);
     logic [47:6] table_address;
@@ -921,6 +958,153 @@ module boreray_dpc_tb;
     random_traffic(4000, 30, 8, POOL_MIXED, POOL_MIXED, 4);
     drain("launches and loads");
     check_counters("launch");
+
+    u_launch.withdraw_percent = 0;
+    empty_slots();
+    full_map(0);
+    spread_launches(1);
+    full_map(1);
+  endtask
+
+  // Release an empty wave from every slot: grants are held until 32 waves are in, so wave k takes slot k
+  task automatic empty_slots();
+    longint first;
+    note("an empty wave in every slot, grants held");
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    grant_ready_percent = 0;
+    first = u_ref.launches_accepted;
+    for (int index = 0; index < 32; index++) launch(any_vmid(), new_table(POOL_HOT, 4'h0, 0), 5'd0);
+    wait_launches(first + 32, 2000, "empty waves");
+    cycles(100);
+    grant_ready_percent = 100;
+    drain("empty waves");
+  endtask
+
+  // Hold all 128 map entries at once. Four granted empty waves fill the grant queue and two more hold both preload
+  // ports, so released waves cannot send preloads or give entries back. Four waves of 16 entries that each cross a
+  // line then take two entries per entry, and a fifth such wave must wait until grants free entries.
+  task automatic full_map(input int round);
+    longint first;
+    longint requests;
+    int     quiet;
+    note($sformatf("every map entry held, round %0d", round));
+    u_l2.min_delay = 2;
+    u_l2.max_delay = 30;
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    grant_ready_percent = 0;
+    first = u_ref.launches_accepted;
+    for (int index = 0; index < 6; index++) launch_on(index % 2, any_vmid(), new_table(POOL_HOT, 4'h0, 0), 5'd0);
+    wait_launches(first + 6, 1000, "empty waves ahead of the full map");
+    cycles(50);
+    for (int index = 0; index < 5; index++) launch(4'd6 + 4'(round), new_table(POOL_CROSS, 4'h0, 0), 5'd16);
+
+    // Wait until the walks stop asking for lines
+    requests = u_l2.requests;
+    quiet = 0;
+    for (int step = 0; step < 8000 && quiet < 300; step++) begin
+      @(negedge clk);
+      if (u_l2.requests != requests || u_l2.pending() > 0) begin
+        requests = u_l2.requests;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    note($sformatf("%0d waves in flight, %0d granted, with the map full", u_ref.waves.num(), u_ref.grants));
+    grant_ready_percent = 100;
+    drain("full map");
+  endtask
+
+  // One wave in each slot, with every line apart in the cache: the tables are cached, each entry stays inside a line
+  // of its own, and at most two lines share a set. Every fetch must then miss and every launch preload must hit. A
+  // wave released before its fetches are done sends preloads that miss, which the exact counters show.
+  task automatic spread_launches(input int round);
+    logic [47:6] tables [32];
+    logic [3:0]  banks [32];
+    logic [47:0] address;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] fills;
+    longint      first;
+    longint      halves;
+    longint      preloads;
+    longint      loads;
+    int          fetches;
+    bit          busy_banks;
+
+    note($sformatf("a spread wave in every slot, round %0d", round));
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    grant_ready_percent = 100;
+    u_l2.min_delay = 2;
+    u_l2.max_delay = 20;
+    invalidate();
+
+    // Cache the tables, which sit in sets 0 to 15 of banks 0 and 2
+    // Wave 21 has three lines and wave 24 two, every other wave one line in bank 0, 1 or 2.
+    for (int slot = 0; slot < 32; slot++) begin
+      if (slot == 21) banks[slot] = 4'b0111;
+      else if (slot == 24) banks[slot] = 4'b1010;
+      else banks[slot] = 4'(1 << (slot % 3));
+      address = TABLE_BASE | (48'(POOL_SPREAD) << 36) | (48'(round) << 20) | (48'(banks[slot]) << 16)
+              | (48'(slot) << 7);
+      tables[slot] = address[47:6];
+      load(slot % 2, {tables[slot], 1'b0}, 4'd6);
+    end
+    drain("spread tables");
+
+    // Answer fills only after every launch is in
+    u_l2.min_delay = 600;
+    u_l2.max_delay = 900;
+    clear_counters();
+
+    // Launch with the grants held, so that wave k takes slot k
+    // Both load ports meanwhile read the cached tables, which keeps banks 0 and 2 busy and holds the walker's
+    // lookups in its lane for some cycles.
+    grant_ready_percent = 0;
+    first = u_ref.launches_accepted;
+    fetches = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      launch(4'd6, tables[slot], 5'($countones(banks[slot])));
+      fetches += $countones(banks[slot]);
+    end
+    busy_banks = 1;
+    fork
+      begin
+        wait_launches(first + 32, 3000, "spread waves");
+        busy_banks = 0;
+      end
+      while (busy_banks) begin
+        @(negedge clk);
+        for (int port = 0; port < 2; port++) begin
+          if ((port == 0 ? u_sload0.backlog() : u_sload1.backlog()) < 4) begin
+            load(port, {tables[draw(TEST_STREAM, 32)], 1'(next_random(TEST_STREAM))}, 4'd6);
+          end
+        end
+      end
+    join
+    grant_ready_percent = 100;
+    drain("spread waves");
+
+    // Compare the counters: table reads, loads and preloads hit, fetches miss
+    halves = u_ref.table_halves - mark_table_halves;
+    preloads = u_ref.launch_preloads - mark_launch_preloads;
+    loads = u_ref.loads_accepted - mark_loads;
+    axi_read(REG_HIT, hits);
+    axi_read(REG_MISS, misses);
+    axi_read(REG_FILL, fills);
+    note($sformatf("spread counters: hit %0d miss %0d fill %0d (table halves %0d, loads %0d, preloads %0d, fetches %0d)",
+                   hits, misses, fills, halves, loads, preloads, fetches));
+    if (longint'(hits) != halves + loads + preloads) begin
+      fail($sformatf("spread waves: HIT_COUNT %0d, expected %0d table reads, loads and launch preloads", hits,
+                     halves + loads + preloads));
+    end
+    if (misses != 32'(fetches)) fail($sformatf("spread waves: MISS_COUNT %0d, expected %0d fetches", misses, fetches));
+    if (fills != 32'(fetches)) fail($sformatf("spread waves: FILL_COUNT %0d, expected %0d", fills, fetches));
+    u_l2.min_delay = 2;
+    u_l2.max_delay = 30;
   endtask
 
   // Loads and launches together with every setting random
@@ -1689,6 +1873,49 @@ module boreray_dpc_tb;
       axi_read(REG_CORRECTED, corrected);
       if (corrected !== 32'd1) fail($sformatf("tag error with %0d loads parked: CORRECTED_COUNT %0d, expected 1", parked,
                                               corrected));
+    end
+
+    // A held lookup next to a lookup of another set with the same tag. Line A (set 3) is filled while
+    // line B (set 4, same 8 KB region, so the same tag) is read in every cycle, and A's one parked load
+    // replays right behind B's reads. Each round leaves another way of set 3 as the victim, so that in
+    // one of them A's way differs from B's, and a bank that compared A with set 4's tags would return
+    // the line in the other way of set 3.
+    for (int round = 0; round < 8; round++) begin
+      logic [47:0] a_line;
+      logic [47:0] b_line;
+      logic [47:0] c_line;
+      logic [47:0] d_line;
+      logic [47:0] e_line;
+      longint      a_answered;
+
+      scenario_start($sformatf("held lookup beside another set, round %0d", round));
+      a_line = 48'h0008_0000 + 48'(round) * 48'h0010_0000 + 48'h300;
+      b_line = a_line + 48'h100;
+      c_line = a_line + 48'h2100;
+      d_line = a_line + 48'h4000;
+      e_line = a_line + 48'h6000;
+
+      // Fill set 4 with C and B, and set 3 with D and E, then touch one of D and E
+      load(0, c_line[47:5], 4'd0);
+      drain("held lookup: set 4");
+      load(0, b_line[47:5], 4'd0);
+      drain("held lookup: set 4");
+      load(0, d_line[47:5], 4'd0);
+      drain("held lookup: set 3");
+      load(0, e_line[47:5], 4'd0);
+      drain("held lookup: set 3");
+      load(0, (round % 2 ? d_line[47:5] : e_line[47:5]), 4'd0);
+      drain("held lookup: LRU");
+
+      // Miss on A, and read B on the other port in every cycle until A has answered
+      u_l2.min_delay = round / 2;
+      u_l2.max_delay = round / 2;
+      a_answered = u_ref.loads_answered;
+      load(0, a_line[47:5], 4'd0);
+      for (int index = 0; index < 24; index++) load(1, b_line[47:5], 4'd0);
+      drain("held lookup beside another set");
+      if (u_ref.loads_answered - a_answered != 25) fail($sformatf("held lookup beside another set: %0d loads answered, expected 25",
+                                                                   u_ref.loads_answered - a_answered));
     end
   endtask
 

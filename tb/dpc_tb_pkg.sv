@@ -6,6 +6,7 @@ package dpc_tb_pkg;
   localparam logic [47:0] WIDE_BASE    = 48'h0002_0000_0000;
   localparam logic [47:0] SET_BASE     = 48'h0003_0000_0000;
   localparam logic [47:0] FRESH_BASE   = 48'h0004_0000_0000;
+  localparam logic [47:0] SPREAD_BASE  = 48'h0005_0000_0000;
   localparam logic [47:0] POISON_BASE  = 48'h0E00_0000_0000;
   localparam logic [47:0] TABLE_BASE   = 48'h7000_0000_0000;
 
@@ -17,6 +18,9 @@ package dpc_tb_pkg;
   localparam int POOL_MIXED  = 4;
   localparam int POOL_CROSS  = 5;
   localparam int POOLS       = 6;
+
+  // Directed pool, outside the random choices: one line per entry, each in its own bank and set
+  localparam int POOL_SPREAD = 6;
 
   localparam int HOT_LINES  = 16;
   localparam int WIDE_LINES = 4096;
@@ -148,6 +152,34 @@ package dpc_tb_pkg;
     return address[47:6];
   endfunction
 
+  // Build entry `index` of a spread table. Table address bits [11:7] give the set and bits [19:16] the banks of the
+  // wave's lines, one entry per bank in increasing order, and bits [23:20] a round that moves every line. The
+  // entry stays inside its line, so each entry needs exactly one fetch.
+  function automatic logic [63:0] spread_entry(input logic [47:6] table_address, input int index,
+                                               input logic [31:0] hash);
+    logic [47:0] address;
+    logic [3:0]  banks;
+    int          bank;
+    int          seen;
+    int          offset;
+    int          count;
+    int          room;
+    banks = table_address[19:16];
+    bank = index % 4;
+    seen = 0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      if (banks[candidate]) begin
+        if (seen == index) bank = candidate;
+        seen++;
+      end
+    end
+    address = SPREAD_BASE | (48'(table_address[23:20]) << 20) | (48'(table_address[11:7]) << 8) | (48'(bank) << 6);
+    offset = hash[6:3];
+    room = (16 - offset < 8) ? 16 - offset : 8;
+    count = 1 + hash[2:0] % room;
+    return {hash[31:24], 7'(8 * index + hash[10:8] % (9 - count)), 3'(count - 1), address[47:6], 4'(offset)};
+  endfunction
+
   // Build bind-table entry `index` (0 to 15) of a table. Tables with address bit 35 set start their SGPRs at 64 and
   // let entry 7 run past SGPR 127, so they are launched with at most 8 entries to keep every SGPR of a wave apart.
   // Entries of the crossing pool start at the last dword of a line and take at least two dwords.
@@ -164,6 +196,7 @@ package dpc_tb_pkg;
     hash = mix({table_address, 4'(index), vmid, 14'h2d1});
     spread = mix({hash, 32'h51ed_270b});
     pool = table_address[39:36];
+    if (pool == POOL_SPREAD) return spread_entry(table_address, index, hash);
     count = (pool == POOL_CROSS) ? 2 + hash[2:0] % 7 : 1 + hash[2:0];
     offset = hash[6:3] % (9 - count);
     base = 8 * index;
