@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show, and the plan was then fixed. The first round covered the architecture. The second covered the specification and the interface document that were written from it; its rows 34 to 36 record changes that layout and simulation forced afterwards, which the third round reviewed. The last column names the test or run that covers each case.
+The plan was reviewed before design work against the requirements alone. Each finding is a concrete case worked through the plan, and only faults that such a case shows are listed; the plan was then fixed. The first round covered the architecture. The second covered the specification and the interface document that were written from it; its rows 34 to 36 record changes that layout and simulation forced afterwards, which the third round reviewed. The last column names the test or run that covers each case.
 
 First round
 -----------
@@ -97,17 +97,17 @@ Second round
      - high
      - In revision B the tag macros read the next lookup's set during the hold cycle, so the held lookup compared against another set and could return another line's data with err 0.
      - Revision B also drops the tag macros' chip select in the hold cycle.
-     - ECO bench run of revision B with two lines of one tag in different sets, back to back
+     - bench run test=scenarios (held lookup beside another set, with a lookup offered in every cycle of the hold), on revision A and on revision B (``make eco-bench``)
    * - 15
      - high
      - A fifth miss with all four MSHRs busy, or a ninth lookup parking on one line, had nowhere to go, and the lookups behind it were lost.
      - A bank accepts a lookup only while its miss queue has an entry for every lookup in flight. A miss without an MSHR parks and replays when one retires.
-     - bench runs test=random and test=same_set (streams of misses to many lines of one bank)
+     - bench runs test=random and test=same_set (streams of misses to many lines of one bank), and test=scenarios (more misses than MSHRs, with the L2 holding every return)
    * - 16
      - medium
      - Revision B's hold is known about 500 ps into the cycle, too late to reach the top's lane registers or the port readies in the same cycle.
      - Each lane and the fill bus enter the bank through a one-entry skid register, and the bank's ready outputs come from registers in both revisions.
-     - partition timing of both revisions
+     - partition timing of both revisions; bench run test=scenarios (held lookup beside another set: every load offered during the hold is answered)
    * - 17
      - medium
      - A poison pattern XORed into the check bits could be turned into a correctable syndrome by a single-bit upset, so a poisoned line read back as good.
