@@ -1,4 +1,22 @@
 name,figure,value
+boreray_dpc,bench_first_replay_latency_cycles,11
+boreray_dpc,bench_hit_dwords_per_cycle,16
+boreray_dpc,bench_hit_latency_cycles,8
+boreray_dpc,bench_workload_end_ns,1580.8
+boreray_dpc,bench_workload_start_ns,671.8
+boreray_dpc,cell_area_um2,5150.63
+boreray_dpc,core_area_um2,127187
+boreray_dpc,die_area_um2,130479
+boreray_dpc,excepted_endpoints,8
+boreray_dpc,exceptions,8
+boreray_dpc,hold_slack_ns,-0.013736
+boreray_dpc,max_delays_ns,0.909
+boreray_dpc,period_ns,0.909
+boreray_dpc,power_mw,21.7545
+boreray_dpc,setup_slack_ns,-0.264767
+boreray_dpc,synth_cells,16149
+boreray_dpc,timed_endpoints,26515
+boreray_dpc,wire_length_um,1.1873e+06
 dpc_bank,bench_first_replay_latency_cycles,11
 dpc_bank,bench_hit_dwords_per_cycle,16
 dpc_bank,bench_hit_latency_cycles,8
@@ -16,6 +34,24 @@ dpc_bank,setup_slack_ns,0.029635
 dpc_bank,synth_cells,14926
 dpc_bank,timed_endpoints,24946
 dpc_bank,wire_length_um,185332
+dpc_bank-revb,bench_first_replay_latency_cycles,11
+dpc_bank-revb,bench_hit_dwords_per_cycle,16
+dpc_bank-revb,bench_hit_latency_cycles,8
+dpc_bank-revb,bench_workload_end_ns,1578
+dpc_bank-revb,bench_workload_start_ns,669
+dpc_bank-revb,cell_area_um2,4054.17
+dpc_bank-revb,core_area_um2,12785
+dpc_bank-revb,die_area_um2,13035.5
+dpc_bank-revb,eco_cells_added_or_moved,138
+dpc_bank-revb,excepted_endpoints,0
+dpc_bank-revb,exceptions,4
+dpc_bank-revb,hold_slack_ns,0.014897
+dpc_bank-revb,period_ns,0.909
+dpc_bank-revb,power_mw,34.5419
+dpc_bank-revb,setup_slack_ns,0.031027
+dpc_bank-revb,synth_cells,15207
+dpc_bank-revb,timed_endpoints,24950
+dpc_bank-revb,wire_length_um,186618
 dpc_walker,bench_first_replay_latency_cycles,11
 dpc_walker,bench_hit_dwords_per_cycle,16
 dpc_walker,bench_hit_latency_cycles,8
