@@ -18,6 +18,8 @@ dpc_bank_revb_eco             dpc_bank rev. ECO, finish    +29.3    0        +12
                               B
 dpc_bank_revb_signoff_partial dpc_bank rev. sign-off,      +31.0    0        +14.9     0          0        +138 cells   19 checks pass
                               B             partial
+dpc_bank_revb_signoff         dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        4,054 um2    SIGNOFF PASS
+                              B
 macro_pin_drc                 dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
 top_return_loop               boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
                                                                                                                         registers
@@ -29,6 +31,8 @@ top_closure                   boreray_dpc   GDS, forced    -106     -3,486   +2.
 top_closure                   boreray_dpc   GDS, forced    -228     -130,439 +10.1     9 edges    304      39,481 cells landed layout
 top_signoff_partial           boreray_dpc   sign-off,      -265     -        -13.7     9 edges    304      39,481 cells 5 checks fail
                                             partial
+top_signoff                   boreray_dpc   sign-off       -265     -162,600 -13.7     9 edges    304      5,151 um2    SIGNOFF FAIL,
+                                                                                                                        21 checks pass
 top_strips_and_repeaters      boreray_dpc   global route   -277     -85,409  +7.1      6 edges    -        16,154 cells strips 24/40 um,
                                                                                                                         hold margin 5 ps
 top_strips_and_repeaters      boreray_dpc   finish         -194     -36,716  +7.5      -          332      35,062 cells same, routed; not

@@ -4,7 +4,7 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** The bank is signed off (SIGNOFF PASS). The walker is routed clean and passes every sign-off check but mutants. The top is routed only with the global route's overflow forced through and does not close. Revision B of the bank is built by ECO, proved equal to its RTL and passes 19 sign-off checks, frozen, timing, electrical, routing, DRC and LVS among them, but has had no whole sign-off run. The open items below list what is missing.
+**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank is signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO). The walker is routed clean and passes every sign-off check but mutants, where 20 of 30 are caught against a bar of 85%. The top fails its first whole run: setup, the skew of its port registers, slew and routing stay open, detailed routing leaves 304 violations (56 shorts among them) at the channel between the bank columns, and the flat clock check finds 221 ps of core clock skew against 100 ps. The top of revision B, the landed top with the revision B banks, has no finished whole run yet. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -12,29 +12,34 @@ Figures come from the runs named in the last column, at the commits given there;
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps | +33.1 ps | -265 ps (open) | sign-off (the top's run partial) |
-| hold at FF | 0 ps | +16.0 ps | +12.4 ps | -13.7 ps in shift (open) | as above |
-| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run in the bank's sign-off run (commit 5b06a45), RTL and the bank's netlists |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -265 ps (open) | whole sign-off runs: bank commit 5b06a45, revision B cff3c22, walker 5aee965, top 8c36d2a |
+| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | -13.7 ps in shift (open) | as above |
+| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run, in every level's run |
 | hit latency | at most 9 cycles | 8 | | | as above |
-| clock insertion | 595 ps to a register, 260 ps inside a partition | 175 ps | 122 ps | 546 ps to top registers, 161 ps to bank clock pins | bank, walker: sign-off; top: flow |
-| skew | 100 ps | 26 ps | 15 ps | not measured flat | sign-off; flat script not run on a signed-off top |
+| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` and the revision B run |
+| clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 195 ps inside | 146 ps inside | 540 ps to the top's registers, 172 to 227 ps to partition pins | flat clock check on the sign-off netlists (top run of commit 8c36d2a) |
+| skew | 100 ps flat | 26 ps | 15 ps | 221 ps flat (open) | partitions: their sign-off; flat: the clock check |
+| port-register skew | 45 ps around the mean | passes (B: 14 ps) | passes | 73 ps at SS (open) | sign-off clocks |
 | outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 510.8 x 255.4 um, channels 11.9 um | floorplan check, same layouts |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 | 12 of at most 189 | 24 of at most 190, 148 in all | flow chain lists and scan shift check, layouts of commits 19ae3d4 (partitions) and a8492aa (top) |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 24 of at most 190, 148 in all | chain lists; scan shift of every chain passes on the final netlists of all three levels |
 | SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow, same layouts |
-| static IR drop | 2% a partition, 1% top | 1.55% | 0.46% | 1.48% (open, flow) | bank, walker: sign-off; top: flow |
-| DRC and LVS | no error beyond a stock block's | clean | clean | 304 routing violations (open) | sign-off; top: router |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | ECO script and partial sign-off (commit bd72d25), equivalence proved |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL on mutants only (open) | not run whole (open) | |
+| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.65% | sign-off |
+| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.8% and 99.8% | sign-off |
+| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's from its mutants check alone at commit cff3c22 |
+| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | sign-off, the top's reruns on the mended GDS |
+| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B sign-off (goal eco_cells_added_or_moved) |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | FAIL on mutants only (open) | FAIL | |
 
-The bank's sign-off run is recorded in [runs/dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) (commit 5b06a45, figures in runs/signoff.csv). The walker's run (started at 20:48 on commit 5aee965, on the layout of 17:51 with its GDS merged again at 19:58) passes 26 checks and fails only on mutants: 14 of 30 caught against 85%, because the top's testbench rarely drives several done events for one wave slot in one cycle. The top's figures are those of its landed layout (commit a8492aa) and its partial sign-off run, recorded in [runs/top_signoff_partial.rst](runs/top_signoff_partial.rst).
+The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
+
+The die and core outlines of the signed-off layouts are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 510.840 x 255.420 um (130,478.8 um2), core 506.520 x 251.100 um (127,187.2 um2).
 
 ## Open items
 
-- **Top level.** The top reaches GDS only with its global-route overflow forced through: 9 gcell edges stay over capacity and 304 detailed-route violations remain, at the two ends of the 12 um channel between the bank columns, which the lower banks' responses (286 wires each) and their repair buffers cross. Setup misses by 265 ps in sign-off (228 ps in the flow) on wires across the die and at the preload ready's fan-out (the banks' fill requests to the fill port in the east strip, the preload output registers), since SLVT is barred for logic at the top to meet the 32% limit. The flow's own static drop reads 1.48% against the top's 1% share. Sign-off's power and IR stopped on its own extraction of an earlier top layout (an empty connection list on one net, STA-1670). The next steps are a fill port nearer the banks' fill-request pins or a register stage on those wires, and M5 straps dense in the strips but not in the channels. See [runs/top_closure.rst](runs/top_closure.rst).
-- **Top-level checks that wait on a signed-off top:** flat timing across the hierarchy, clock insertion and skew flat, scan shift and known outputs on the top's final netlist (listed in signoff/pending under the project's own keys).
-- **Revision B:** built and proved equal to its RTL, with 138 cells added and none moved; a partial sign-off of the bank passes 19 checks ([runs/dpc_bank_revb_signoff_partial.rst](runs/dpc_bank_revb_signoff_partial.rst)), but the whole runs of the bank and the top of revision B have not been made. The top of revision B inherits the top's open items.
-- **Walker mutants:** 14 of 30 caught against the bar of 85%; the survivors need tests that aim at several done events for one slot in one cycle, the map pool's free search and the age matrix.
-- **Sign-off tool:** nothing found wrong with the command.
+- **Top level.** Detailed routing leaves 304 violations at the two ends of the 12 um channel between the bank columns, which sign-off reads as 56 shorts and 3 opens. Setup misses by 265 ps at SS on wires across the die (the request lanes from the west edge to the far banks, the banks' fill requests to the fill port in the east strip, the lower banks' responses to the preload registers in the north strip) and at the preload ready's fan-out, where hold buffers padding a 15 ps margin sit on the trunk. The port registers spread 73 ps around their mean against 45 ps, 14 pins break the slew limit, and flat timing finds 221 ps of core clock skew, because the top's registers reach 540 ps while the banks' start near 320 ps. Layouts with wider strips and a 5 ps hold margin end at -194 ps with a third of the negative slack and 4,400 fewer cells, and are the next step; repeaters in the request lanes need a place away from the channel mouths ([runs/top_strips_and_repeaters.rst](runs/top_strips_and_repeaters.rst)).
+- **Walker mutants:** 20 of 30 caught against 85%, and 18 of 20 in control logic. Of the ten survivors, three only change the grant order of waves that are ready together, which the interface leaves free, three delay a release by one cycle, one needs a done event for a slot with no fetch, one is judged equivalent by reasoning (not proved), and two need done events on cycles that the ports cannot line up. With this draw the bar is out of reach of checks that the specification supports.
+- **Revision B top:** the landed top merged with the revision B banks inherits the top's open items; its whole run has not finished.
+- **Sign-off tool:** nothing found wrong with the command. The top's first whole run failed its layout-versus-netlist and DRC checks on a fault of the project's own GDS merge (flipped banks streamed out of place), mended in commit 78a709a and checked again on the merged GDS.
 
 ## Using the repository
 
