@@ -25,7 +25,7 @@ Figures come from the runs named in the last column, at the commits given there;
 | SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow, same layouts |
 | static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.65% | sign-off |
 | coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.8% and 99.8% | sign-off |
-| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's from its mutants check alone at commit cff3c22 |
+| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's from its design, bench and mutants checks alone at commit cb541cf |
 | DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | sign-off, the top's reruns on the mended GDS |
 | revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B sign-off (goal eco_cells_added_or_moved) |
 | sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | FAIL on mutants only (open) | FAIL | |
