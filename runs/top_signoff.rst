@@ -18,8 +18,8 @@ Result
   PASS  bench        15 of 15 items passed
   PASS  coverage     3 of 3 items passed        lines 99.79 %, branches 99.76 %
   PASS  mutants      2 of 2 items passed        26 of 30 (86.7 %), control 16 of 20 (80 %)
-  PASS  power        3 of 3 items passed        21.75 mW on test=workload at TT
-  PASS  ir           2 of 2 items passed        0.654 % VDD, 0.652 % VSS (at most 1)
+  PASS  power        3 of 3 items passed        21.75 mW on test=workload at TT, partitions counted as 0
+  PASS  ir           2 of 2 items passed        0.654 % VDD, 0.652 % VSS (at most 1), partitions counted as 0
   FAIL  lvs          1 of 3 items passed        u_bank0 (dpc_bank) is not at its place in the GDS
   FAIL  drc          2 of 88 items passed       4 cells differ between the GDS and the database
   FAIL  levels       0 of 2 items passed        no run of its own has judged this GDS
@@ -62,7 +62,7 @@ Diagnosis
 
 With the banks in their places, the layout-versus-netlist trace finds 56 shorts and the three opens that the routing check reports, and the DRC deck finds 63 spacing markers on M3 to M7 and V4 to V6: all of them lie among the 304 violations that detailed routing left at the two ends of the channel between the bank columns (x 217 to 234 um, at y 17 and y 217 to 226 um). The bank's GDS is judged by its own passing run; the walker's run fails on mutants, so ``levels`` fails on the walker alone. The timing, clock and slew misses are those of the partial run of 20:46 (record of the top's partial sign-off). Flat timing adds what the top's own run cannot see: the core clock's registers are 221 ps apart across the levels, because the top's registers reach up to 540 ps while the banks' registers start at about 320 ps, and the shift mode misses hold on the AXI inputs by 56 ps against the scan clock.
 
-Static drop is within the top's share once sign-off feeds it from the top's M7 pins (0.65%); the flow's own analysis, which fed it from the straps with the partitions' power, read 1.48%.
+The power and static drop of this run leave the partitions out: the run was started from a copy of the build folder that did not hold the partitions' own sign-off runs, so each partition counted with 0 W, and its 0.65% drop and 21.75 mW cover the top's own cells only. The whole run of the revision B top, which reached the partitions' runs, reads a drop of 1.72% on VDD and 1.57% on VSS at ``u_bank0``, against the top's 1% share, with the same top layout and banks of the same power (34.5 mW each). The flow's own analysis read 1.48%. The drop is therefore open for both revisions.
 
 Not checked
 -----------
