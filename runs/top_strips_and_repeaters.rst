@@ -58,7 +58,7 @@ Most of the hold buffers answer a margin, not a violation: at a 5 ps margin the 
 Outcome
 -------
 
-Run E3 was routed with the flow's 12 rounds of detailed routing and ends better than the landed layout in timing (-194 against -228 ps, and a third of the negative slack) with 35,062 cells against 39,481, and about as many routing violations (332 against 304), again at the mouths of the channel between the bank columns. It is not adopted in this commit: the whole sign-off runs of both revisions of the top are made on the landed layout B, and the die of run E3 (534.60 x 267.30 um) differs from the one that those runs record. The settings of run E3 are the first change for the next round of the top. The RTL of the top is unchanged: runs F to G2 were not better at global route, and their sources were set aside.
+Run E3 was routed with the flow's 12 rounds of detailed routing and ends better than the landed layout in timing (-194 against -228 ps, and a third of the negative slack) with 35,062 cells against 39,481, and about as many routing violations (332 against 304), again at the mouths of the channel between the bank columns. A further detailed route from run E3's routed database, of 24 more iterations at 02:35, brought the violations down to 86 (64 at the lowest, in steps that alternated between about 64 and 380), so the route of that layout may close with more iterations. It is not adopted in this commit: the whole sign-off runs of both revisions of the top are made on the landed layout B, and the die of run E3 (534.60 x 267.30 um) differs from the one that those runs record. The settings of run E3 are the first change for the next round of the top. The RTL of the top is unchanged: runs F to G2 were not better at global route, and their sources were set aside.
 
 Next steps
 ----------
