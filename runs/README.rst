@@ -33,6 +33,8 @@ top_signoff_partial           boreray_dpc   sign-off,      -265     -        -13
                                             partial
 top_signoff                   boreray_dpc   sign-off       -265     -162,600 -13.7     9 edges    304      5,151 um2    SIGNOFF FAIL,
                                                                                                                         21 checks pass
+top_revb_signoff              boreray_dpc   sign-off       -265     -162,600 -13.7     9 edges    304      5,151 um2    SIGNOFF FAIL,
+                              rev. B                                                                                    20 checks pass
 top_strips_and_repeaters      boreray_dpc   global route   -277     -85,409  +7.1      6 edges    -        16,154 cells strips 24/40 um,
                                                                                                                         hold margin 5 ps
 top_strips_and_repeaters      boreray_dpc   finish         -194     -36,716  +7.5      -          332      35,062 cells same, routed; not

@@ -4,7 +4,7 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank is signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO). The walker is routed clean and passes every sign-off check but mutants, where 20 of 30 are caught against a bar of 85%. The top fails its first whole run: setup, the skew of its port registers, slew, static drop and routing stay open, detailed routing leaves 304 violations (56 shorts among them) at the channel between the bank columns, and the flat clock check finds 221 ps of core clock skew against 100 ps. The top of revision B, the landed top with the revision B banks, has no finished whole run yet. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test.
+**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank is signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO). The walker is routed clean and passes every sign-off check but mutants, where 20 of 30 are caught against a bar of 85%. The top fails its first whole run: setup, the skew of its port registers, slew, static drop and routing stay open, detailed routing leaves 304 violations (56 shorts among them) at the channel between the bank columns, and the flat clock check finds 221 ps of core clock skew against 100 ps. The top of revision B, the landed top with the revision B banks, fails its whole run on the same items. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -28,9 +28,9 @@ Figures come from the runs named in the last column, at the commits given there;
 | mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's from its design, bench and mutants checks alone at commit cb541cf |
 | DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | sign-off, the top's reruns on the mended GDS |
 | revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B sign-off (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | FAIL on mutants only (open) | FAIL | |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | FAIL on mutants only (open) | FAIL in both revisions | |
 
-The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
+The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst) and [top_revb_signoff.rst](runs/top_revb_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
 
 The die and core outlines of the signed-off layouts are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 510.840 x 255.420 um (130,478.8 um2), core 506.520 x 251.100 um (127,187.2 um2).
 
@@ -38,7 +38,7 @@ The die and core outlines of the signed-off layouts are: bank die 139.536 x 93.4
 
 - **Top level.** Detailed routing leaves 304 violations at the two ends of the 12 um channel between the bank columns, which sign-off reads as 56 shorts and 3 opens. Setup misses by 265 ps at SS on wires across the die (the request lanes from the west edge to the far banks, the banks' fill requests to the fill port in the east strip, the lower banks' responses to the preload registers in the north strip) and at the preload ready's fan-out, where hold buffers padding a 15 ps margin sit on the trunk. The static drop reaches 1.72% at the banks against the top's 1% share. The port registers spread 73 ps around their mean against 45 ps, 14 pins break the slew limit, and flat timing finds 221 ps of core clock skew, because the top's registers reach 540 ps while the banks' start near 320 ps. Layouts with wider strips and a 5 ps hold margin end at -194 ps with a third of the negative slack and 4,400 fewer cells, and are the next step; repeaters in the request lanes need a place away from the channel mouths ([runs/top_strips_and_repeaters.rst](runs/top_strips_and_repeaters.rst)).
 - **Walker mutants:** 20 of 30 caught against 85%, and 18 of 20 in control logic. Of the ten survivors, three only change the grant order of waves that are ready together, which the interface leaves free, three delay a release by one cycle, one needs a done event for a slot with no fetch, one is judged equivalent by reasoning (not proved), and two need done events on cycles that the ports cannot line up. With this draw the bar is out of reach of checks that the specification supports.
-- **Revision B top:** the landed top merged with the revision B banks inherits the top's open items; its whole run has not finished.
+- **Revision B top:** the landed top merged with the revision B banks fails its whole run on the top's open items ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)); its bench, coverage (99.6% and 99.3%) and mutants (90% and 80%) pass on the revision B RTL.
 - **Sign-off tool:** nothing found wrong with the command. The top's first whole run failed its layout-versus-netlist and DRC checks on a fault of the project's own GDS merge (flipped banks streamed out of place), mended in commit 78a709a and checked again on the merged GDS.
 
 ## Using the repository
