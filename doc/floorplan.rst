@@ -238,8 +238,8 @@ up to M5, and it is largest in the dense rows beside the banks' pins. M5
 straps three times as close as the bank's roughly halved the drop when the
 grid alone was changed on one placement, but they took the vertical tracks of
 the channel between the bank columns and the route did not converge, so the
-top keeps M5 every 5.4 um and its drop (1.48% in the flow's own analysis)
-stays open. Denser M7 straps gained far less.
+top keeps M5 every 5.4 um and its drop (1.48% in the flow's own analysis,
+1.72% in sign-off with each bank's own power) stays open. Denser M7 straps gained far less.
 
 Clock
 -----
