@@ -21,6 +21,8 @@ dpc_bank_revb_signoff_partial dpc_bank rev. sign-off,      +31.0    0        +14
 dpc_bank_revb_signoff         dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        4,054 um2    SIGNOFF PASS
                               B
 macro_pin_drc                 dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
+dpc_walker_signoff            dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF OPEN,
+                                                                                                                        mutants 66.7%
 top_return_loop               boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
                                                                                                                         registers
 top_crosstalk_repair          boreray_dpc   global route   about    -        -         high       -        +56,000      crosstalk repair on

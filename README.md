@@ -4,7 +4,7 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank is signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO). The walker is routed clean and passes every sign-off check but mutants, where 20 of 30 are caught against a bar of 85%. The top fails its first whole run: setup, the skew of its port registers, slew, static drop and routing stay open, detailed routing leaves 304 violations (56 shorts among them) at the channel between the bank columns, and the flat clock check finds 221 ps of core clock skew against 100 ps. The top of revision B, the landed top with the revision B banks, fails its whole run on the same items. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test.
+**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank is signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO). The walker is routed clean and passes every sign-off check but mutants, where 20 of 30 are caught against a bar of 85% (SIGNOFF OPEN, with the item on the pending list). The top fails its first whole run: setup, the skew of its port registers, slew, static drop and routing stay open, detailed routing leaves 304 violations (56 shorts among them) at the channel between the bank columns, and the flat clock check finds 221 ps of core clock skew against 100 ps. The top of revision B, the landed top with the revision B banks, fails its whole run on the same items. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the last column, at the commits given there;
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -265 ps (open) | whole sign-off runs: bank commit 5b06a45, revision B cff3c22, walker 5aee965, top 8c36d2a |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -265 ps (open) | whole sign-off runs: bank commit 5b06a45, revision B cff3c22, walker d694037, top 8c36d2a |
 | hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | -13.7 ps in shift (open) | as above |
 | hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run, in every level's run |
 | hit latency | at most 9 cycles | 8 | | | as above |
@@ -25,12 +25,12 @@ Figures come from the runs named in the last column, at the commits given there;
 | SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow, same layouts |
 | static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 1.72% VDD, 1.57% VSS (open) | sign-off; the top's from the revision B top's run, since the revision A top's run counted the partitions as 0 W |
 | coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.8% and 99.8% | sign-off |
-| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's from its design, bench and mutants checks alone at commit cb541cf |
+| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's whole run of commit d694037 |
 | DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | sign-off, the top's reruns on the mended GDS |
 | revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B sign-off (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | FAIL on mutants only (open) | FAIL in both revisions | |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | OPEN on mutants only | FAIL in both revisions | |
 
-The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst) and [top_revb_signoff.rst](runs/top_revb_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
+The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the walker's in [dpc_walker_signoff.rst](runs/dpc_walker_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst) and [top_revb_signoff.rst](runs/top_revb_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
 
 The die and core outlines of the signed-off layouts are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 510.840 x 255.420 um (130,478.8 um2), core 506.520 x 251.100 um (127,187.2 um2).
 
