@@ -14,21 +14,21 @@ Figures come from the runs named in the last column, at the commits given there;
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -265 ps (open) | whole sign-off runs: bank commit 5b06a45, revision B cff3c22, walker d694037, top 8c36d2a |
 | hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | -13.7 ps in shift (open) | as above |
-| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run, in every level's run |
+| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | | testbench workload run in the whole runs named in the first row (bank, revision B, walker, top) |
 | hit latency | at most 9 cycles | 8 | | | as above |
-| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` and the revision B run |
-| clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 195 ps inside | 146 ps inside | 540 ps to the top's registers, 172 to 227 ps to partition pins | flat clock check on the sign-off netlists (top run of commit 8c36d2a) |
-| skew | 100 ps flat | 26 ps | 15 ps | 221 ps flat (open) | partitions: their sign-off; flat: the clock check |
-| port-register skew | 45 ps around the mean | passes (B: 14 ps) | passes | 73 ps at SS (open) | sign-off clocks |
-| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 510.8 x 255.4 um, channels 11.9 um | floorplan check, same layouts |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 24 of at most 190, 148 in all | chain lists; scan shift of every chain passes on the final netlists of all three levels |
-| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow, same layouts |
-| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 1.72% VDD, 1.57% VSS (open) | sign-off; the top's from the revision B top's run, since the revision A top's run counted the partitions as 0 W |
-| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.8% and 99.8% | sign-off |
-| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | sign-off; the walker's whole run of commit d694037 |
-| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | sign-off, the top's reruns on the mended GDS |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B sign-off (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | OPEN on mutants only | FAIL in both revisions | |
+| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25) and the revision B bank's whole run (commit cff3c22) |
+| clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 195 ps inside | 146 ps inside | 540 ps to the top's registers, 172 to 227 ps to partition pins | partitions: their whole runs (first row); top: `make check-clock` at commit 78a709a on the sign-off netlists of those runs |
+| skew | 100 ps flat | 26 ps | 15 ps | 221 ps flat (open) | partitions: their whole runs (first row); flat: `make check-clock` at commit 78a709a |
+| port-register skew | 45 ps around the mean | passes (B: 14 ps) | passes | 73 ps at SS (open) | clocks check of the whole runs named in the first row |
+| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 510.8 x 255.4 um, channels 11.9 um | `make check-floorplan` on the layouts of commits 19ae3d4 (partitions) and a8492aa (top) |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 24 of at most 190, 148 in all | chain lists of the layouts of commits 19ae3d4 and a8492aa; `make check-scan` passes on the final netlists (top at commit 78a709a) |
+| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow finish reports of the layouts of commits 19ae3d4 and a8492aa |
+| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 1.72% VDD, 1.57% VSS (open) | whole runs named in the first row; the top's from the revision B top's whole run (commit 274a3bd), since the revision A top's run counted the partitions as 0 W |
+| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.8% and 99.8% | whole runs named in the first row |
+| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% (open) | 86.7% and 80% | whole runs named in the first row |
+| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 63 DRC markers, 56 shorts and 3 opens at the channel mouths (open) | whole runs named in the first row; the top's from the reruns of lvs and drc at commit 78a709a on the mended GDS |
+| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run, commit cff3c22 (goal eco_cells_added_or_moved) |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | OPEN on mutants only | FAIL in both revisions | whole runs named in the first row; revision B top at commit 274a3bd |
 
 The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the walker's in [dpc_walker_signoff.rst](runs/dpc_walker_signoff.rst), the top's in [top_signoff.rst](runs/top_signoff.rst) and [top_revb_signoff.rst](runs/top_revb_signoff.rst), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit a8492aa; its partitions are those of commit 5b06a45.
 
