@@ -238,3 +238,33 @@ The third round covered the changes that layout and simulation brought after the
      - The specification and the ECO note disagreed on what revision B holds and on the count of new flops.
      - The specification follows the ECO as built: request and tag stages held, compare bubble, no grants, one new register.
      - ECO note and equivalence of the ECO netlist with the revision B RTL
+
+Changes after the RTL freeze
+----------------------------
+
+These rows record the top's RTL changes that the top's layout timing called for after the freeze. Each names the report that gave its reason; none changes a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 41
+     - high
+     - In the routed top, 716 endpoints of the preload output registers missed setup by up to 146 ps at SS: a lower bank's response crossed both bank rows to the north strip and then passed the crossbar's selection in the same cycle.
+     - Each bank's response enters a registered response stage with a skid entry, which spends the hit path's spare cycle. The bypass skid of row 35 is gone; the stage's ready is still a flop.
+     - FIGURE hit_latency_cycles (9) and hit_dwords_per_cycle (16); top layout timing
+   * - 42
+     - high
+     - A bank's fill request reached the fill port's arbiter, the other banks' ready and the fill request register in the cycle in which it left the bank, 194 ps short at SS in the routed top.
+     - Each bank's fill request is registered in a stage with a skid entry at the fill port, which costs a miss one cycle. The return buffer's offer select is copied for each 32-bit slice of the fill bus.
+     - bench runs with misses and fills (test=random, test=errors, test=scenarios); top layout timing
+   * - 43
+     - medium
+     - The request lanes left the west input registers through the two-entry buffer's read multiplexer and reached the far banks 128 ps late at SS.
+     - Each input register is an output register with a skid entry, so that a lane leaves from flops. Capacity and ready are unchanged.
+     - bench runs test=workload and test=random; top layout timing

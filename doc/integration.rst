@@ -51,7 +51,7 @@ Connect VDD and VSS on the block's M7 straps. The static drop inside the block i
 Scan
 ----
 
-The block has 148 scan chains, one bit a chain on ``scan_in`` and ``scan_out``. Each holds at most 250 flops, and every chain inverts once per flop because the scan flops store their input inverted. The chain list of each level, with lengths and polarities, is written to ``build/<level>/scan_chains.tsv``.
+The block has 156 scan chains, one bit a chain on ``scan_in`` and ``scan_out``. Each holds at most 250 flops, and every chain inverts once per flop because the scan flops store their input inverted. The chain list of each level, with lengths and polarities, is written to ``build/<level>/scan_chains.tsv``.
 
 Outline and pins
 ----------------

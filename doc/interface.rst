@@ -14,8 +14,8 @@ core_rst_n      in  core reset, active low, asynchronous; synchronized inside
 ctrl_rst_n      in  control reset, active low, asynchronous; synchronized inside
 test_mode       in  1 in scan test: the control domain then runs on ``clk`` undivided
 scan_en         in  scan shift enable
-scan_in[147:0]  in  one bit per scan chain
-scan_out[147:0] out one bit per scan chain
+scan_in[155:0]  in  one bit per scan chain
+scan_out[155:0] out one bit per scan chain
 ctrl_clk_out    out the control clock (``clk`` divided by two), forwarded to the AXI
                     master
 =============== === =================================================================

@@ -97,12 +97,15 @@ A bank accepts one lookup per cycle.
      - aligner, response queue
    * - 7
      - top
-     - return crossbar, preload output register
+     - response stage register
    * - 8
+     - top
+     - return crossbar, preload output register
+   * - 9
      - port
      - preload valid
 
-An uncontended hit therefore returns in 8 cycles against the 9 allowed. The spare cycle is kept for a register on the longest route, which is the request path from the west edge to the far bank.
+An uncontended hit returns in 9 cycles, the most allowed. The architecture keeps one cycle to spare for a register on the longest route, and this design spends it on the response route: each bank's response is registered at the top before the return crossbar selects it, so that the wire from a bank's response pins to the north strip (up to about 360 um, from the lower row) and the crossbar's selection lie in different cycles. The request route keeps one cycle: its input registers drive the lanes from flops, with no read multiplexer (see Top). The choice follows the top's layout timing, in which about 700 endpoints of the preload output registers missed setup on the route from the lower banks, against about 70 bank request pins on the request route.
 
 The path from the tag macro to the data macro's address is the closure risk of the block. Of the 909 ps cycle, 27 ps go to uncertainty, 240 ps to the tag macro's clock-to-output (218 ps in its typical-only Liberty with the 10% derate) and 55 ps to the data macro's setup. That leaves about 587 ps for the compare, the way select, the chip select and the wire between the macros. The registers of the request, tag and compare stages are clock-gated by stage valid, so a stage can also be held by its enable.
 
@@ -137,7 +140,7 @@ The walker issues a table read only while it has room reserved for its response,
 Top
 ---
 
-The request crossbar registers both scalar loads and the walker's lane at the west edge and delivers each to the bank of its address. The return crossbar takes each bank's response queue to preload port 0, preload port 1 or the walker, round-robin per destination, and the preload outputs are registered at the north edge. Each bank's response enters the crossbar through a one-entry bypass register, whose emptiness is the bank's registered ready, so no path runs from a bank's outputs back into a bank in one cycle. An uncontended response passes straight through, which keeps the latency and the throughput. The fill port registers fill requests at the east edge and holds the two-entry return buffer there. The fill bus to the four banks carries 512 data bits, the MSHR number and the error bit, with one valid and one ready per bank.
+The request crossbar registers both scalar loads and the walker's lane at the west edge and delivers each to the bank of its address. Each input register is an output register with a skid entry: the lane leaves from the output register's flops, the skid entry refills it, and the input's ready is a flop, so two requests can wait at each input and a lane takes one request per cycle. The return crossbar takes each bank's response queue to preload port 0, preload port 1 or the walker, round-robin per destination, and the preload outputs are registered at the north edge. Each bank's response first enters a response stage of its own, an output register with a skid entry of the same kind, whose ready to the bank is a flop, so no path runs from a bank's outputs back into a bank in one cycle and a bank can deliver one response per cycle. The stage adds one cycle to every response. The fill port registers each bank's fill request in a stage of the same kind, whose ready is the bank's fill request ready, arbitrates round-robin among the four stages into the fill request register at the east edge, and holds the two-entry return buffer there. The fill request stage adds one cycle to every miss and keeps each bank's request, and the other banks' ready, apart from the arbiter in the cycle in which it leaves the bank. The return buffer's offer select is held in one flop for each 32-bit slice of the fill bus, all loaded alike, so that no single flop drives the whole bus's multiplexers. The fill bus to the four banks carries 512 data bits, the MSHR number and the error bit, with one valid and one ready per bank.
 
 The AXI4-Lite slave and its registers run on the control clock. Transfers between the core and control clocks are synchronous, because the control clock is divided from the core clock.
 
@@ -238,7 +241,7 @@ The core clock enters at the southwest corner from the spine tap beside the sequ
 Scan
 ----
 
-Scan chains hold at most 250 flops. Every clock gate's test enable is ``scan_en``, so gated registers shift. Each partition has its own chains and scan port buses, and the top connects them, with its own chains, to its ``scan_in`` and ``scan_out`` buses. A bank has 28 chains, the walker 12 and the top 24 of its own, 148 in all. Trial synthesis gave a bank about 5,300 flops before its input skid registers, so 28 chains of at most 248 leave room for about 6,900. Bank chains stop at 248 flops, so that revision B's two flops can join existing chains. The bank's placement leaves room beside the data macros' chip-select logic for the 200 cells of the change.
+Scan chains hold at most 250 flops. Every clock gate's test enable is ``scan_en``, so gated registers shift. Each partition has its own chains and scan port buses, and the top connects them, with its own chains, to its ``scan_in`` and ``scan_out`` buses. A bank has 28 chains, the walker 12 and the top 32 of its own, 156 in all. The top had 24 until its response and fill request stages brought its flops to about 6,100. Trial synthesis gave a bank about 5,300 flops before its input skid registers, so 28 chains of at most 248 leave room for about 6,900. Bank chains stop at 248 flops, so that revision B's two flops can join existing chains. The bank's placement leaves room beside the data macros' chip-select logic for the 200 cells of the change.
 
 Figures
 -------

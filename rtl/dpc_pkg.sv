@@ -46,7 +46,7 @@ package dpc_pkg;
   // Scan chains of each level
   localparam int SCAN_BANK   = 28;
   localparam int SCAN_WALKER = 12;
-  localparam int SCAN_TOP    = 24;
+  localparam int SCAN_TOP    = 32;
   localparam int SCAN_CHAINS = BANKS * SCAN_BANK + SCAN_WALKER + SCAN_TOP;
 
 endpackage

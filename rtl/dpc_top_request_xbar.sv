@@ -65,8 +65,9 @@ module dpc_top_request_xbar
   assign walker_in = {walker_kind, walker_dest, walker_vmid, walker_addr, walker_last, walker_meta,
                       4'b0001 << walker_addr[7:6]};
 
-  // West-edge input registers
-  dpc_top_buffer #(.WIDTH(SLOAD_W)) u_sload0_register (
+  // West-edge input registers: an output register and a skid entry each, so that every lane leaves
+  // its register without a read multiplexer on the long route to the banks
+  dpc_top_skid #(.WIDTH(SLOAD_W)) u_sload0_register (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (sload0_valid),
@@ -77,7 +78,7 @@ module dpc_top_request_xbar
     .out_data  (sload0_out)
   );
 
-  dpc_top_buffer #(.WIDTH(SLOAD_W)) u_sload1_register (
+  dpc_top_skid #(.WIDTH(SLOAD_W)) u_sload1_register (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (sload1_valid),
@@ -88,7 +89,7 @@ module dpc_top_request_xbar
     .out_data  (sload1_out)
   );
 
-  dpc_top_buffer #(.WIDTH(WALKER_W)) u_walker_register (
+  dpc_top_skid #(.WIDTH(WALKER_W)) u_walker_register (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (walker_valid),

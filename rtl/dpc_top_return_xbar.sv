@@ -57,18 +57,21 @@ module dpc_top_return_xbar
   logic                              walker_err_q;
   logic                              walker_valid_q;
 
-  // Break the ready loop to each bank with a bypass skid entry
+  // Register each bank's response in a response stage with a skid entry. The stage takes the hit
+  // path's spare cycle, so that the route from a bank to the north strip and the crossbar's selection
+  // lie in different cycles; ready comes from the skid flop alone, so no grant reaches back into the
+  // bank in the cycle it is made
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    dpc_top_response_skid #(.WIDTH(2 + PAYLOAD_W)) u_skid (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .bank_valid    (resp_valid[bank]),
-      .bank_ready    (resp_ready[bank]),
-      .bank_payload  ({resp_dest[bank], resp_kind[bank] == KIND_PRELOAD, resp_err[bank], resp_meta[bank],
-                       resp_mask[bank], resp_data[bank]}),
-      .offer_valid   (offer_valid[bank]),
-      .offer_taken   (offer_taken[bank]),
-      .offer_payload ({offer_dest[bank], offer_payload[bank]})
+    dpc_top_skid #(.WIDTH(2 + PAYLOAD_W)) u_stage (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (resp_valid[bank]),
+      .in_ready  (resp_ready[bank]),
+      .in_data   ({resp_dest[bank], resp_kind[bank] == KIND_PRELOAD, resp_err[bank], resp_meta[bank],
+                   resp_mask[bank], resp_data[bank]}),
+      .out_valid (offer_valid[bank]),
+      .out_ready (offer_taken[bank]),
+      .out_data  ({offer_dest[bank], offer_payload[bank]})
     );
   end
 
