@@ -19,8 +19,8 @@ foreach drive {2 3 4f 5 6f 10 12f 16f 24} {
 # strips for the top's own logic
 set core_margin 2.16
 set channel 11.9
-set north_strip 36.0
-set south_strip 16.0
+set north_strip 40.0
+set south_strip 24.0
 set macro_halo 1.0
 
 # Routing and pins
@@ -42,13 +42,42 @@ set scan_chain_limit 250
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
-set clock_max_skew 60
+set clock_max_skew 30
 
-# Power grid: rails and M5/M6 straps in the top's own areas, M7 straps over everything
+# Power grid: rails and M5/M6 straps in the top's own areas, M7 straps over everything.
+# The sign-off drop analysis feeds a partition's current into each of its M6 pin stripes at the
+# partition's centre line, so the stripe's length from the nearest M7 crossing to that line sets the
+# top's drop: with the pairs of straps 5.4 um away from the banks' centres, it read 1.72% against the
+# top's 1% share. Each M7 pair (ground strap, then power strap, 1.088 um wide, 0.192 um apart) is laid
+# on a 10.8 um grid through the first bank's centre, which the second column's centre misses by
+# 0.24 um; the double width doubles the cuts of each crossing
 set power_straps {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.192 10.8 1.0}
+  {M7 1.088 0.192 10.8 1.0}
+}
+proc level_power_straps {} {
+  global power_straps
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bank [lindex [macro_instances dpc_bank] 0]
+  set box [$bank getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set straps {}
+  foreach strap $power_straps {
+    lassign $strap layer width spacing pitch offset
+    if {$layer eq "M7"} {
+      # The offset places the first strap's centre; the pair's centre lies half a width and half a
+      # spacing beyond it
+      set pair_half [expr {($width + $spacing) / 2.0}]
+      set offset [expr {fmod($centre - $core_left - $pair_half, $pitch)}]
+      set offset [expr {round($offset * 1000.0) / 1000.0}]
+      puts "pdn: M7 pairs on a $pitch um grid through [$bank getName]'s centre at [format %.3f $centre] um, offset $offset um"
+    }
+    lappend straps [list $layer $width $spacing $pitch $offset]
+  }
+  return $straps
 }
 set power_connects {
   {M2 M5}
@@ -75,4 +104,4 @@ foreach block $block_masters {
 
 # Repair margins
 set setup_margin 10
-set hold_margin 15
+set hold_margin 5

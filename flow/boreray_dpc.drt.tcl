@@ -1,5 +1,6 @@
 # Top detailed route settings
 
-# Bound the route: with the channel crossings still short of tracks, the violations stopped falling
-# near 700 after 9 of the default 64 iterations, so the route ends at 12 and leaves them to be counted
-set route_iterations 12
+# The channel crossings leave the router many violations after its first rounds, and they fell in later
+# rounds: a top layout with 332 violations after 12 iterations had 86 after 24 more, at about 25 s an
+# iteration. The route runs 36 iterations
+set route_iterations 36

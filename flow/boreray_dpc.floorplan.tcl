@@ -49,6 +49,61 @@ soft_blockage [expr {$bank_left + $bank_width}] $lower_y [expr {$bank_left + $ba
 soft_blockage [expr {$bank_left - $channel}] $lower_y $bank_left $rows_top
 soft_blockage $bank_right $lower_y [expr {$bank_right + $channel}] $rows_top
 
+# Placement regions for cells whose best place the placer does not find. Each region takes the cells
+# whose names match one of its patterns and none of its exceptions
+proc place_region {name x0 y0 x1 y1 patterns {exceptions {}}} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    set taken 0
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} { set taken 1; break }
+    }
+    foreach pattern $exceptions {
+      if {[string match $pattern $inst_name]} { set taken 0; break }
+    }
+    if {$taken} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} { error "floorplan: region $name holds no cells" }
+  puts "floorplan: region $name holds $count cells, [format %.1f [expr {$x1 - $x0}]] x [format %.1f [expr {$y1 - $y0}]] um at ([format %.1f $x0], [format %.1f $y0])"
+}
+
+# The fill port beside the east channel, at the height of the middle channel, where the fill bus
+# enters the array. Left free, the placer put each bank's fill request stage beside its bank, so that
+# the stage's long wire to the arbiter and the request register lay in the same cycle as the
+# arbitration (118 ps short at global route). The stages' ready flops stay free, since each drives its
+# own bank's ready pin
+set channel_middle [expr {$lower_y + $bank_height + $channel / 2.0}]
+place_region fill_port [expr {$bank_right + $channel}] [expr {$channel_middle - 50.0}] \
+  [expr {$bank_right + $channel + 50.0}] [expr {$channel_middle + 50.0}] {u_fill_port/*} {*u_stage/in_ready*}
+
+# Each bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
+# sits in the north strip by the crossbar, and a lower bank's ready flop there missed setup by 144 ps
+# on the wire across both bank rows, with the bank's 133 ps of input setup; beside the pin, the long
+# wire lies on the flop's input, whose logic is short
+foreach inst $banks index {0 1 2 3} {
+  set pin [[$inst findITerm resp_ready] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  if {$pin_y < $upper_y} {
+    set y0 [expr {$pin_y - 8.0}]
+    set y1 [expr {$pin_y - 1.0}]
+  } else {
+    set y0 [expr {$pin_y + 1.0}]
+    set y1 [expr {$pin_y + 8.0}]
+  }
+  place_region response_ready_$index [expr {$pin_x - 4.0}] $y0 [expr {$pin_x + 4.0}] $y1 \
+    [list "u_return_xbar/g_bank\\\[$index\\\].u_stage/in_ready*"]
+}
+
 # Walker at the west edge, above the clock and control corner, beside the launch and scalar load pins
 set walker [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne "dpc_walker"} continue; set inst }] 0]
 set walker_y [expr {$core_bottom + ($core_height - $walker_height) / 2.0}]

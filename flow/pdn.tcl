@@ -9,6 +9,11 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# A level may place its straps from the floorplan
+if {[llength [info procs level_power_straps]]} {
+  set power_straps [level_power_straps]
+}
+
 # Rails and straps of the core
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -22,8 +22,13 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set orientation [$inst getOrient]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $master $name]
+  # Keep the flop in the placement region that the floorplan gave it
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $pins {
     [$scan_flop findITerm $pin] connect $net
   }
