@@ -101,7 +101,8 @@ fill bus (261 wires with its controls) now runs in the middle channel. The
 upper half, the request lanes (219) and the responses run in the north strip
 for the upper row (about 1,050 wires past the gap between the columns against
 about 1,770 tracks in 36 um) and in the south strip for the lower row (about
-475 against 780 tracks in 16 um). Fill requests, maintenance and events (106
+475 against 780 tracks in 16 um). These counts are for the first strips; at
+the present 40 and 24 um the strips give about 1,970 and 1,170 tracks. Fill requests, maintenance and events (106
 wires a bank) leave from the west edge into the upright channels.
 
 The north and south pins keep 8 um from the bank's corners. There the top's
@@ -141,9 +142,9 @@ Outline
 ~~~~~~~
 
 The top's height is set by the banks. From south to north come the south
-strip of 16 um, which carries the lower row's request lanes and upper fill
+strip of 24 um, which carries the lower row's request lanes and upper fill
 half, the lower bank row, a channel for the lower fill half, the upper bank
-row and the north strip of 36 um. The north strip holds the return crossbar
+row and the north strip of 40 um. The north strip holds the return crossbar
 and the preload registers, the upper row's request lanes and upper fill half,
 and the responses of all four banks on their way to the crossbar (four times
 286 wires, of which at most about 600 pass any one point). The height is the
@@ -153,11 +154,12 @@ two bank columns with a channel between them and a channel after them leave
 the east strip for the fill port.
 
 =================================  ==================
-Die                                510.84 x 255.42 um
+Die                                534.60 x 267.30 um
+Core                               530.28 x 262.98 um
 Channels between partitions        11.9 um (limit 12)
-North strip                        36 um (at least 20)
-South strip                        16 um
-East strip                         137.2 um
+North strip                        40 um (at least 20)
+South strip                        24 um
+East strip                         161.0 um
 =================================  ==================
 
 The channels are drawn 11.9 um wide, because each partition moves by up to
@@ -165,9 +167,22 @@ one track (0.048 um) when its pins are snapped to the top's tracks. The east
 strip is what the 2:1 outline leaves, and holds the fill port with room to
 spare.
 
+The strips were 16 um (south) and 36 um (north) in the first layouts of the
+top; the wider strips gave a third of the negative slack at the same worst
+path (record on strips and repeaters).
+
 The channels between partitions are covered by soft placement blockages, so
 that the global placer leaves them to the wires and only repair buffers are
 put there.
+
+Two kinds of placement region keep cells where the placer did not put them.
+The fill port, with each bank's fill request stage, stands in a region 50 x
+100 um beside the east channel, centred on the middle channel, where the fill
+bus enters the array. Each bank's response stage keeps its ready flop in a
+region 8 x 7 um beside the bank's ``resp_ready`` pin, while the stage itself
+stands in the north strip by the crossbar, so that the long wire lies on the
+flop's input rather than on its output into the bank. The scan swap keeps
+each flop in its region.
 
 Partitions
 ~~~~~~~~~~
@@ -219,7 +234,7 @@ Level  Straps                                                       Pins
 Bank   M1 and M2 rails, M5 every 5.4 um, M6 every 5.4 um            M6
 Walker M1 and M2 rails, M5 every 2.7 um                             M5
 Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas, M7 M7
-       (0.544 um) every 10.8 um
+       pairs (1.088 um) every 10.8 um through the banks' centres
 ====== ============================================================ ====
 
 The macros' supply pins are M4 lines, which join the M5 straps above them.
@@ -238,8 +253,16 @@ up to M5, and it is largest in the dense rows beside the banks' pins. M5
 straps three times as close as the bank's roughly halved the drop when the
 grid alone was changed on one placement, but they took the vertical tracks of
 the channel between the bank columns and the route did not converge, so the
-top keeps M5 every 5.4 um and its drop (1.48% in the flow's own analysis,
-1.72% in sign-off with each bank's own power) stays open. Denser M7 straps gained far less.
+top keeps M5 every 5.4 um.
+
+Sign-off's drop analysis feeds each bank's current into every one of its M6
+pin stripes at the bank's centre line. With the M7 pairs 5.4 um from that
+line, the stripes' M6 from the nearest crossing carried about 1.6 mA each
+way and the drop read 1.72% at the banks. The top's M7 pairs (ground, then
+power, 1.088 um wide and 0.192 um apart) are therefore laid on their 10.8 um
+grid through the first bank's centre; the second column's centre lies
+0.24 um from its nearest pair, since the columns are 151.44 um apart. The
+double width doubles the cuts of each crossing.
 
 Clock
 -----
