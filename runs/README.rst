@@ -23,6 +23,11 @@ dpc_bank_revb_signoff         dpc_bank rev. sign-off       +31.0    0        +14
 macro_pin_drc                 dpc_walker    sign-off drc   +33.1    0        +12.4     0          162 to 0 -            DRC at memory pins
 dpc_walker_signoff            dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF OPEN,
                                                                                                                         mutants 66.7%
+dpc_walker_mutants            dpc_walker    sign-off,      -        -        -         -          -        -            mutants 93.3%
+                                            partial
+dpc_walker_timing_cases_      dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF FAIL on
+signoff                                                                                                                 design; cases
+                                                                                                                        taken out
 top_return_loop               boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
                                                                                                                         registers
 top_crosstalk_repair          boreray_dpc   global route   about    -        -         high       -        +56,000      crosstalk repair on
@@ -43,6 +48,14 @@ top_strips_and_repeaters      boreray_dpc   finish         -194     -36,716  +7.
                                                                                                                         adopted
 top_strips_and_repeaters      boreray_dpc   global route   -572     -133,228 +8.5      11 edges   -        19,526 cells lane repeaters and
                                                                                                                         fill queues (RTL)
+top_response_stages           boreray_dpc   global route   -138     -1,497   +8.8      80 edges   -        20,971 cells response and fill
+                                                                                                                        request stages (RTL)
+top_response_stages           boreray_dpc   global route   -157     -12,091  +7.3      18 edges   -        20,971 cells regions, M7 pairs
+                                                                                                                        through bank centres
+top_response_stages           boreray_dpc   finish         -61      -322     +1.1      -          119      41,408 cells same, routed
+                                                           (extracted)                                                  (commit eb1fb20)
+top_stages_signoff            boreray_dpc   sign-off       -84.6    -823     -14.2     18 edges   136      5,583 um2    SIGNOFF FAIL,
+                                                                                                                        20 checks pass
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -1,22 +1,22 @@
 name,figure,value
-boreray_dpc,bench_first_replay_latency_cycles,11
+boreray_dpc,bench_first_replay_latency_cycles,12
 boreray_dpc,bench_hit_dwords_per_cycle,16
-boreray_dpc,bench_hit_latency_cycles,8
-boreray_dpc,bench_workload_end_ns,1580.8
-boreray_dpc,bench_workload_start_ns,671.8
-boreray_dpc,cell_area_um2,5150.63
-boreray_dpc,core_area_um2,127187
-boreray_dpc,die_area_um2,130479
+boreray_dpc,bench_hit_latency_cycles,9
+boreray_dpc,bench_workload_end_ns,1597.1
+boreray_dpc,bench_workload_start_ns,688.1
+boreray_dpc,cell_area_um2,5582.62
+boreray_dpc,core_area_um2,139453
+boreray_dpc,die_area_um2,142899
 boreray_dpc,excepted_endpoints,8
 boreray_dpc,exceptions,8
-boreray_dpc,hold_slack_ns,-0.013736
+boreray_dpc,hold_slack_ns,-0.029132
 boreray_dpc,max_delays_ns,0.909
 boreray_dpc,period_ns,0.909
-boreray_dpc,power_mw,21.7545
-boreray_dpc,setup_slack_ns,-0.264767
-boreray_dpc,synth_cells,16149
-boreray_dpc,timed_endpoints,26515
-boreray_dpc,wire_length_um,1.1873e+06
+boreray_dpc,power_mw,180.87
+boreray_dpc,setup_slack_ns,-0.084641
+boreray_dpc,synth_cells,20966
+boreray_dpc,timed_endpoints,32715
+boreray_dpc,wire_length_um,1.27841e+06
 boreray_dpc-revb,bench_first_replay_latency_cycles,11
 boreray_dpc-revb,bench_hit_dwords_per_cycle,16
 boreray_dpc-revb,bench_hit_latency_cycles,8
@@ -70,11 +70,11 @@ dpc_bank-revb,setup_slack_ns,0.031027
 dpc_bank-revb,synth_cells,15207
 dpc_bank-revb,timed_endpoints,24950
 dpc_bank-revb,wire_length_um,186618
-dpc_walker,bench_first_replay_latency_cycles,11
+dpc_walker,bench_first_replay_latency_cycles,12
 dpc_walker,bench_hit_dwords_per_cycle,16
-dpc_walker,bench_hit_latency_cycles,8
-dpc_walker,bench_workload_end_ns,1580.8
-dpc_walker,bench_workload_start_ns,671.8
+dpc_walker,bench_hit_latency_cycles,9
+dpc_walker,bench_workload_end_ns,1597.1
+dpc_walker,bench_workload_start_ns,688.1
 dpc_walker,cell_area_um2,2060.52
 dpc_walker,core_area_um2,4269.32
 dpc_walker,die_area_um2,4411.62
