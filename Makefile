@@ -52,7 +52,7 @@ include eco/eco.mk
 include model/model.mk
 
 # Stages in order, each with its script and the database it leaves
-STAGES := floorplan pdn scan_swap place resize cts grt drt finish
+STAGES := floorplan pdn scan_swap place resize cts grt drt repair finish
 stage_out_floorplan := 02_floorplan.odb
 stage_out_pdn       := 03_pdn.odb
 stage_out_scan_swap := 04_scan.odb
@@ -61,6 +61,7 @@ stage_out_resize    := 06_resize.odb
 stage_out_cts       := 07_cts.odb
 stage_out_grt       := 08_grt.odb
 stage_out_drt       := 09_drt.odb
+stage_out_repair    := 09_repair.odb
 stage_out_finish    := 10_finish.odb
 stage_before_floorplan := synth
 stage_before_pdn       := floorplan
@@ -70,7 +71,8 @@ stage_before_resize    := place
 stage_before_cts       := resize
 stage_before_grt       := cts
 stage_before_drt       := grt
-stage_before_finish    := drt
+stage_before_repair    := drt
+stage_before_finish    := repair
 FLOW_COMMON := flow/setup.tcl
 
 .PHONY: all handoff ci-place clean FORCE $(LEVELS) \

@@ -19,7 +19,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
+set clock_tree_options {}
+if {[file exists flow/$level.cts.tcl]} {
+  source flow/$level.cts.tcl
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none \
+  {*}$clock_tree_options
 
 # Hang each macro clock pin on the nearest register leaf of its own clock
 proc leaf_nets {root} {

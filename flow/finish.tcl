@@ -1,7 +1,7 @@
 # Finish stage: fill, final netlist, DEF and parasitics
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 09_drt
+open_stage 09_repair
 set block [ord::get_db_block]
 
 # Fill the rows and connect the fill's supplies

@@ -1,0 +1,84 @@
+# Post-route repair stage
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage 09_drt
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set repair_hold_margin 10
+set repair_route_iterations 10
+if {[file exists flow/$level.repair.tcl]} {
+  source flow/$level.repair.tcl
+}
+
+# Time the routed layout on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage 09_routed
+set slew_pins [sta::max_slew_violation_count]
+set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || [worst_slack -max] < 0 || $slew_pins > 0}]
+puts "repair: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold, $slew_pins slew pins"
+
+# Note every net's pins and their places, to find the nets that the repair touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+if {!$needs_repair} {
+  puts "repair: nothing to repair"
+} else {
+  set before [net_signatures]
+
+  # Hold every placed cell, so that only new and resized cells move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  # Repair slew, hold and setup on the extracted wires
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -hold -hold_margin $repair_hold_margin
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Route again every net whose pins changed or moved
+  set after [net_signatures]
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "repair: $touched nets to route again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+  # Time the repaired layout
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  report_stage 09_repair
+  puts "repair: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold, [sta::max_slew_violation_count] slew pins after repair"
+}
+write_db $build/09_repair.odb
