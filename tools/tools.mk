@@ -32,7 +32,7 @@ define run_layout
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOK=tools/layout_hook.tcl $(3) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }
-	@grep -E "^(floorplan|scan|cts|grt|finish|checks|[0-9][0-9]_[a-z]+):|^Percentage drop" $(BUILD)/$(1)/logs/$(2)$(4).log || true
+	@grep -E "^(floorplan|scan|cts|grt|repair|finish|checks|[0-9][0-9]_[a-z]+):|^Percentage drop" $(BUILD)/$(1)/logs/$(2)$(4).log || true
 endef
 
 # run_picture(level,def,png): layout picture without a display
