@@ -44,36 +44,36 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_max_skew 30
 
-# Power grid: rails and M5/M6 straps in the top's own areas, M7 straps over everything.
-# The sign-off drop analysis feeds a partition's current into each of its M6 pin stripes at the
-# partition's centre line, so the stripe's length from the nearest M7 crossing to that line sets the
-# top's drop: with the pairs of straps 5.4 um away from the banks' centres, it read 1.72% against the
-# top's 1% share. Each M7 pair (ground strap, then power strap, 1.088 um wide, 0.192 um apart) is laid
-# on a 10.8 um grid through the first bank's centre, which the second column's centre misses by
-# 0.24 um; the double width doubles the cuts of each crossing
+# Power grid: rails and M5/M6 straps in the top's own areas and over the walker, M7 straps over
+# everything. The sign-off drop analysis feeds a partition's current into each of its pin stripes at
+# the partition's centre line, so the distance from that line to the nearest crossing sets the top's
+# drop. Each M7 pair (ground strap, then power strap) is laid through the first bank's centre, which
+# the second column's centre misses by 0.24 um, and an M6 pair through the walker's centre line. The
+# M7 pairs stand 5.4 um apart, since the M7 maximum width of 640 nm rules out wider straps
 set power_straps {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 1.088 0.192 10.8 1.0}
+  {M7 0.544 0.192 5.4 1.0}
 }
 proc level_power_straps {} {
   global power_straps
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set bank [lindex [macro_instances dpc_bank] 0]
-  set box [$bank getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set core [$block getCoreArea]
+  set bank_box [[lindex [macro_instances dpc_bank] 0] getBBox]
+  set walker_box [[lindex [macro_instances dpc_walker] 0] getBBox]
+  set centres [dict create \
+    M7 [expr {([$bank_box xMin] + [$bank_box xMax] - 2 * [$core xMin]) / 2.0 / $dbu}] \
+    M6 [expr {([$walker_box yMin] + [$walker_box yMax] - 2 * [$core yMin]) / 2.0 / $dbu}]]
   set straps {}
   foreach strap $power_straps {
     lassign $strap layer width spacing pitch offset
-    if {$layer eq "M7"} {
-      # The offset places the first strap's centre; the pair's centre lies half a width and half a
-      # spacing beyond it
+    if {[dict exists $centres $layer]} {
+      # Place the first strap's centre half a width and half a spacing short of the line
       set pair_half [expr {($width + $spacing) / 2.0}]
-      set offset [expr {fmod($centre - $core_left - $pair_half, $pitch)}]
+      set offset [expr {fmod([dict get $centres $layer] - $pair_half, $pitch)}]
       set offset [expr {round($offset * 1000.0) / 1000.0}]
-      puts "pdn: M7 pairs on a $pitch um grid through [$bank getName]'s centre at [format %.3f $centre] um, offset $offset um"
+      puts "pdn: $layer pairs on a $pitch um grid through the line [format %.3f [dict get $centres $layer]] um into the core, offset $offset um"
     }
     lappend straps [list $layer $width $spacing $pitch $offset]
   }
