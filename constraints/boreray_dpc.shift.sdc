@@ -60,8 +60,11 @@ port_budget $scan_arrival 800 {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi
 # Scan ports at half the shift period
 port_budget $scan_arrival 5000 {scan_in*} {scan_out*}
 
-# The control clock output carries the scan clock in shift, and is timed as data against it
-port_budget $scan_arrival 5000 {} {ctrl_clk_out}
+# The control clock output carries the scan clock in shift, and is timed as data against it. A clock
+# as data changes every half period, so its budgets must share 5 ns: 4.5 ns ahead of the partner's
+# edge and 0.5 ns of hold leave each check half a nanosecond for the tree, derates and uncertainty
+set_output_delay {*}$scan_arrival -max 4500 [get_ports ctrl_clk_out]
+set_output_delay {*}$scan_arrival -min 500 [get_ports ctrl_clk_out]
 
 # The resets are asynchronous and each enters a two-flop synchronizer, so they keep a bound of one
 # core period to its first stage and no hold check
