@@ -53,7 +53,7 @@ top_response_stages           boreray_dpc   global route   -138     -1,497   +8.
 top_response_stages           boreray_dpc   global route   -157     -12,091  +7.3      18 edges   -        20,971 cells regions, M7 pairs
                                                                                                                         through bank centres
 top_response_stages           boreray_dpc   finish         -61      -322     +1.1      -          119      41,408 cells same, routed
-                                                           (extracted)                                                  (commit eb1fb20)
+                                                           (extracted)                                                  (commit 687c88c)
 top_stages_signoff            boreray_dpc   sign-off       -84.6    -823     -14.2     18 edges   136      5,583 um2    SIGNOFF FAIL,
                                                                                                                         20 checks pass
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================

@@ -4,7 +4,7 @@ Walker: mutants with the launch gate's order and timing cases
 What was run
 ------------
 
-``signoff run signoff/dpc_walker.toml -j 4 --only bench,mutants`` twice on 21 December, so neither is a sign-off. The first ran from 07:32 to 08:01 at commit dd97560, whose launch run adds three directed cases of the launch gate (lone releases, age pairs, stalled lane). The second ran from 08:06 to 08:37 at commit ee315c6, which adds the blocked lane case. The draw of mutants is the same as in the walker's whole run of commit d694037, because the RTL has not changed. The top runs the same testbench, and ``signoff run signoff/boreray_dpc.toml -j 4 --only bench`` passed its 15 items at commit ee315c6.
+``signoff run signoff/dpc_walker.toml -j 4 --only bench,mutants`` twice on 21 December, so neither is a sign-off. The first ran from 07:32 to 08:01 on a working copy (copy 1) whose launch run adds three directed cases of the launch gate (lone releases, age pairs, stalled lane). The second ran from 08:06 to 08:37 on copy 2, which adds the blocked lane case. Neither copy was kept. The draw of mutants is the same as in the walker's whole run of commit d694037, because the RTL has not changed. The top runs the same testbench, and ``signoff run signoff/boreray_dpc.toml -j 4 --only bench`` passed its 15 items on copy 2.
 
 Result
 ------
@@ -21,7 +21,7 @@ Result
   SIGNOFF PARTIAL dpc_walker (not signed off): 2 passed
 
 ========================== =============== =============== ===============
-figure                     commit d694037  commit dd97560  commit ee315c6
+figure                     commit d694037  copy 1          copy 2        
 ========================== =============== =============== ===============
 mutants caught, all        20 of 30        27 of 30        28 of 30
 mutants caught, control    18 of 20        18 of 20        18 of 20
@@ -49,4 +49,4 @@ Control mutant 106 (the same update skipped) falls under the second reason. Cont
 Outcome
 -------
 
-The walker's whole run with these cases (record of the walker's whole sign-off with the launch gate's timing cases) failed its design check, because the cases read the walker's ports through the design's hierarchy, which sign-off does not allow a testbench. Commit ec17368 takes them out again, and the mutants return to 20 of 30.
+The walker's whole run with these cases (record of the walker's whole sign-off with the launch gate's timing cases) failed its design check, because the cases read the walker's ports through the design's hierarchy, which sign-off does not allow a testbench. They were taken out again, and the mutants returned to 20 of 30.

@@ -4,7 +4,7 @@ Top: response and fill request stages, placement regions and the M7 grid
 What was run
 ------------
 
-Eight layouts of ``boreray_dpc`` on 21 December between 05:30 and 06:56, from synthesis or the floorplan to global route, at four threads, with the partitions' views of commit 5b06a45 and the strip widths and 5 ps hold margin of run E3 (record on strips and repeaters). The runs were judged at global route at the slow corner, with the worst endpoints grouped by register from the global route's parasitics. Runs H2 to H9 ran on working copies; the RTL of run H2 and the settings of run H8 are those of commits eaffce5 and eb1fb20. The layout of commit eb1fb20 was then built with ``make ROUTE_WITH_OVERFLOW=1 boreray_dpc`` (see Outcome).
+Eight layouts of ``boreray_dpc`` on 21 December between 05:30 and 06:56, from synthesis or the floorplan to global route, at four threads, with the partitions' views of commit 5b06a45 and the strip widths and 5 ps hold margin of run E3 (record on strips and repeaters). The runs were judged at global route at the slow corner, with the worst endpoints grouped by register from the global route's parasitics. Runs H2 to H9 ran on working copies; the RTL of run H2 and the settings of run H8 are those of commits acae0ba and 687c88c. The layout of commit 687c88c was then built with ``make ROUTE_WITH_OVERFLOW=1 boreray_dpc`` (see Outcome).
 
 ========================================================= ======== ================= =========== ============
 run                                                       cells    WNS / TNS at      congested   peak demand
@@ -14,7 +14,7 @@ E3 (record on strips and repeaters): strips 24/40 um,     16,154   -277 / -85,40
 hold margin 5 ps
 H2: E3 with the response stages, the fill request stages, 20,971   -138 / -1,497     3,763       153%
 the offer select copies and the lanes driven from flops
-(commit eaffce5)
+(commit acae0ba)
 H4: H2 with the fill port region and the response ready   20,971   -147 / -5,769     1,699       138%
 regions, the scan swap keeping regions
 H5: H4 with a slew target of 200 ps for the repairs       20,971   -213 / -11,219    3,727       141%
@@ -22,7 +22,7 @@ H6: H4 with leaf clusters of 16 sinks within 30 um, and   20,971   -217 / -18,83
 repairs that may spend more area
 H7: H4 with repairs that may spend more area              20,971   -220 / -54,044    1,842       138%
 H8: H4 with the M7 pairs 1.088 um wide through the banks' 20,971   -157 / -12,091    2,023       144%
-centres (commit eb1fb20)
+centres (commit 687c88c)
 H9: H8 with two clock buffers before each bank's clock     20,971   -172 / -6,477     -           -
 pin and three before the walker's (from the clock stage)
 ========================================================= ======== ================= =========== ============
@@ -71,7 +71,7 @@ The static drop of the top's last whole run (1.72% at the banks) came from how t
 Outcome
 -------
 
-Commits eaffce5 (RTL) and eb1fb20 (regions, M7 grid and 36 rounds of detailed routing) take the settings of run H8. The routed layout of commit eb1fb20 and its sign-off are in the record on the top's sign-off of that layout.
+Commits acae0ba (RTL) and 687c88c (regions, M7 grid and 36 rounds of detailed routing) take the settings of run H8. The routed layout of commit 687c88c and its sign-off are in the record on the top's sign-off of that layout.
 
 Not checked
 -----------

@@ -4,7 +4,7 @@ Top: whole sign-off of the layout with response stages
 What was run
 ------------
 
-``make ROUTE_WITH_OVERFLOW=1 boreray_dpc`` at commit eb1fb20 built the top from synthesis to GDS between 06:11 and 07:12 on 21 December, at four threads, with the partitions' layouts of commit 5b06a45 (rebuilt bit for bit from the scripts of commit eb1fb20). ``signoff run signoff/boreray_dpc.toml -j 6 --record`` then ran from 07:26 to 09:25 at commit 903ac21, whose only change from eb1fb20 is a document. The project's checks ran on the sign-off netlists and parasitics of the three levels: ``make check-flat check-clock``, and ``make check-floorplan-boreray_dpc check-scan-boreray_dpc check-reset-netlist``.
+``make ROUTE_WITH_OVERFLOW=1 boreray_dpc`` at commit 687c88c built the top from synthesis to GDS between 06:11 and 07:12 on 21 December, at four threads, with the partitions' layouts of commit 5b06a45 (rebuilt bit for bit from the scripts of commit 687c88c). ``signoff run signoff/boreray_dpc.toml -j 6 --record`` then ran from 07:26 to 09:25 at commit d0e9aab, whose only change from 687c88c is a document. The project's checks ran on the sign-off netlists and parasitics of the three levels: ``make check-flat check-clock``, and ``make check-floorplan-boreray_dpc check-scan-boreray_dpc check-reset-netlist``.
 
 Result
 ------
@@ -43,7 +43,7 @@ The project's checks::
 
 ======================================= ===================== =====================
 figure                                  previous whole run    this run
-                                        (layout of a8492aa)   (layout of eb1fb20)
+                                        (layout of a8492aa)   (layout of 687c88c)
 ======================================= ===================== =====================
 setup at SS, func                       -265 ps, 2,455 ends   -84.6 ps, 41 ends
 hold at FF                              -13.7 ps (shift)      -14.2 ps (func), -29.1 ps at ctrl_clk_out
@@ -64,7 +64,7 @@ The registered response and fill request routes removed the failing paths of the
 
 The static drop at the banks fell from 1.72% to well under the top's share once the M7 pairs crossed the banks' centre lines. The walker, whose current enters through the top's M6 straps, is now the worst point, at 1.01% and 1.10%. The pairs were widened to 1.088 um at the same time, over the M7 maximum width of 640 nm: the deck finds 98 markers of that rule in the windows that it drew. The width must come back to 0.64 um or less, with two straps where more cuts are wanted.
 
-The parasitics check fails only because its pending row outlived the open nets that it described, and the row is removed. The levels check fails because the partitions' testbench is the top's testbench: the bank's recorded whole runs (SIGNOFF PASS in both revisions) and the walker's read RTL that commit eaffce5 has since changed, although the partitions' layouts are unchanged.
+The parasitics check fails only because its pending row outlived the open nets that it described, and the row is removed. The levels check fails because the partitions' testbench is the top's testbench: the bank's recorded whole runs (SIGNOFF PASS in both revisions) and the walker's read RTL that commit acae0ba has since changed, although the partitions' layouts are unchanged.
 
 Next steps
 ----------
