@@ -32,9 +32,16 @@ module dpc_bank_response_queue
   localparam int ENTRY_W = 2 + 2 + HALF_BITS + 8 + META_W + 1;
 
   logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [ENTRY_W-1:0] write_entry;
+  logic [ENTRY_W-1:0] head;
+  logic [ENTRY_W-1:0] head_next;
   logic [INDEX_W-1:0] write_pointer;
   logic [INDEX_W-1:0] read_pointer;
+  logic [INDEX_W-1:0] read_pointer_next;
   logic               pop;
+  logic               head_from_write;
+
+  assign write_entry = {write_kind, write_dest, write_mask, write_meta, write_err, write_data};
 
   // Write each entry through its own clock gate
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -42,14 +49,30 @@ module dpc_bank_response_queue
       .clk     (clk),
       .enable  (write_valid && (write_pointer == INDEX_W'(index))),
       .scan_en (scan_en),
-      .d       ({write_kind, write_dest, write_mask, write_meta, write_err, write_data}),
+      .d       (write_entry),
       .q       (entry[index])
     );
   end
 
   assign resp_valid = (count != '0);
   assign pop        = resp_valid && resp_ready;
-  assign {resp_kind, resp_dest, resp_mask, resp_meta, resp_err, resp_data} = entry[read_pointer];
+
+  // Keep a copy of the entry at the read pointer in a register of its own, loaded with the entry that
+  // the pointer moves to or with a write into it, so that responses leave the bank from flops rather
+  // than through the entries' read multiplexer
+  assign read_pointer_next = read_pointer + INDEX_W'(pop);
+  assign head_from_write   = write_valid && (write_pointer == read_pointer_next);
+  assign head_next         = head_from_write ? write_entry : entry[read_pointer_next];
+
+  dpc_bank_gated_register #(.WIDTH(ENTRY_W)) u_head (
+    .clk     (clk),
+    .enable  (pop || head_from_write),
+    .scan_en (scan_en),
+    .d       (head_next),
+    .q       (head)
+  );
+
+  assign {resp_kind, resp_dest, resp_mask, resp_meta, resp_err, resp_data} = head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,9 +83,7 @@ module dpc_bank_response_queue
       if (write_valid) begin
         write_pointer <= write_pointer + INDEX_W'(1);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + INDEX_W'(1);
-      end
+      read_pointer <= read_pointer_next;
       count <= count + (INDEX_W+1)'(write_valid) - (INDEX_W+1)'(pop);
     end
   end
