@@ -35,11 +35,12 @@ module dpc_bank_response_queue
   logic [ENTRY_W-1:0] write_entry;
   logic [ENTRY_W-1:0] head;
   logic [ENTRY_W-1:0] head_next;
+  logic [ENTRY_W-1:0] head_kept;
+  logic [ENTRY_W-1:0] head_advanced;
   logic [INDEX_W-1:0] write_pointer;
   logic [INDEX_W-1:0] read_pointer;
-  logic [INDEX_W-1:0] read_pointer_next;
+  logic [INDEX_W-1:0] read_pointer_plus;
   logic               pop;
-  logic               head_from_write;
 
   assign write_entry = {write_kind, write_dest, write_mask, write_meta, write_err, write_data};
 
@@ -57,16 +58,19 @@ module dpc_bank_response_queue
   assign resp_valid = (count != '0);
   assign pop        = resp_valid && resp_ready;
 
-  // Keep a copy of the entry at the read pointer in a register of its own, loaded with the entry that
-  // the pointer moves to or with a write into it, so that responses leave the bank from flops rather
-  // than through the entries' read multiplexer
-  assign read_pointer_next = read_pointer + INDEX_W'(pop);
-  assign head_from_write   = write_valid && (write_pointer == read_pointer_next);
-  assign head_next         = head_from_write ? write_entry : entry[read_pointer_next];
+  // Keep a copy of the entry at the read pointer in a register of its own, so that responses leave the
+  // bank from flops rather than through the entries' read multiplexer. Both candidates for the next
+  // head are formed from registers and the write, and resp_ready, which arrives late from the top,
+  // only picks between them
+  assign read_pointer_plus = read_pointer + INDEX_W'(1);
+  assign head_kept         = (write_valid && (write_pointer == read_pointer)) ? write_entry : head;
+  assign head_advanced     = (write_valid && (write_pointer == read_pointer_plus)) ? write_entry : entry[read_pointer_plus];
+  assign head_next         = pop ? head_advanced : head_kept;
 
+  // Clock the head while the queue holds an entry or takes one
   dpc_bank_gated_register #(.WIDTH(ENTRY_W)) u_head (
     .clk     (clk),
-    .enable  (pop || head_from_write),
+    .enable  (resp_valid || write_valid),
     .scan_en (scan_en),
     .d       (head_next),
     .q       (head)
@@ -83,7 +87,9 @@ module dpc_bank_response_queue
       if (write_valid) begin
         write_pointer <= write_pointer + INDEX_W'(1);
       end
-      read_pointer <= read_pointer_next;
+      if (pop) begin
+        read_pointer <= read_pointer_plus;
+      end
       count <= count + (INDEX_W+1)'(write_valid) - (INDEX_W+1)'(pop);
     end
   end
