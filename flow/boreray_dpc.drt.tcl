@@ -1,6 +1,6 @@
 # Top detailed route settings
 
-# The channel crossings leave the router many violations after its first rounds, and they fell in later
-# rounds: a top layout with 332 violations after 12 iterations had 86 after 24 more, at about 25 s an
-# iteration. The route runs 36 iterations
-set route_iterations 36
+# The channel crossings leave the router hundreds of violations after its first rounds, and it stopped
+# after 10 rounds at 623 when they fell slowly. A time limit keeps it trying new starts while they gain
+set route_iterations 64
+set route_options {-droute_time_limit 2700}

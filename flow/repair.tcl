@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set repair_hold_margin 10
 set repair_route_iterations 10
+set repair_route_options {}
 if {[file exists flow/$level.repair.tcl]} {
   source flow/$level.repair.tcl
 }
@@ -14,7 +15,7 @@ if {[file exists flow/$level.repair.tcl]} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 09_routed
 set slew_pins [sta::max_slew_violation_count]
-set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || [worst_slack -max] < 0 || $slew_pins > 0}]
+set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || $slew_pins > 0}]
 puts "repair: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold, $slew_pins slew pins"
 
 # Note every net's pins and their places, to find the nets that the repair touches
@@ -45,11 +46,11 @@ if {!$needs_repair} {
     }
   }
 
-  # Repair slew, hold and setup on the extracted wires
+  # Repair slew and hold on the extracted wires. Setup is left to the stages before routing, because
+  # its resizing touched 2,279 nets of the top and their new routes broke more rules than they mended
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $repair_hold_margin
-  repair_timing -setup -setup_margin 0
   detailed_placement
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -74,7 +75,7 @@ if {!$needs_repair} {
   puts "repair: $touched nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1 {*}$repair_route_options
 
   # Time the repaired layout
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
