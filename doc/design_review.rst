@@ -242,7 +242,7 @@ The third round covered the changes that layout and simulation brought after the
 Changes after the RTL freeze
 ----------------------------
 
-These rows record the RTL changes that the top's layout timing called for after the freeze. Each names the report that gave its reason. Rows 41 to 43 change the top alone, and row 44 changes the bank without changing what its ports show.
+These rows record the top's RTL changes that the top's layout timing called for after the freeze. Each names the report that gave its reason; none changes a partition.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +268,3 @@ These rows record the RTL changes that the top's layout timing called for after 
      - The request lanes left the west input registers through the two-entry buffer's read multiplexer and reached the far banks 128 ps late at SS.
      - Each input register is an output register with a skid entry, so that a lane leaves from flops. Capacity and ready are unchanged.
      - bench runs test=workload and test=random; top layout timing
-   * - 44
-     - high
-     - At global route of the top with the M7 grid of commit 62ef1b9, bank 1's responses reached their response stage in the north strip 206 ps late at SS. The bank's timing view gave 470 ps from its clock pin to resp_data, most of it in the response queue's read multiplexer behind the bank's own tree.
-     - The response queue keeps its head entry in a register of its own, loaded with the entry that the read pointer moves to or with a write into it. The ports see the same responses in the same cycles.
-     - every bench run (the queue carries every response); bank and top layout timing

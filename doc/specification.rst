@@ -109,7 +109,7 @@ An uncontended hit returns in 9 cycles, the most allowed. The architecture keeps
 
 The path from the tag macro to the data macro's address is the closure risk of the block. Of the 909 ps cycle, 27 ps go to uncertainty, 240 ps to the tag macro's clock-to-output (218 ps in its typical-only Liberty with the 10% derate) and 55 ps to the data macro's setup. That leaves about 587 ps for the compare, the way select, the chip select and the wire between the macros. The registers of the request, tag and compare stages are clock-gated by stage valid, so a stage can also be held by its enable.
 
-Each bank arbitrates among three lanes (scalar load 0, scalar load 1 and the walker) round-robin, with fills first and replays second. Each lane and the fill bus enter the bank through a one-entry skid register, so the bank's ready outputs come from registers and a stall inside the bank never reaches the top in the same cycle. A bank accepts a lookup only while its response queue has room for every read in flight and its miss queue has an entry for every lookup in flight. Fetches read only the tags and answer with a done event to the launch gate instead of a response. The response queue keeps the entry at its head in a register of its own, loaded when the head moves or is written, so a response leaves the bank from flops and not through the queue's read multiplexer. The head register costs no cycle.
+Each bank arbitrates among three lanes (scalar load 0, scalar load 1 and the walker) round-robin, with fills first and replays second. Each lane and the fill bus enter the bank through a one-entry skid register, so the bank's ready outputs come from registers and a stall inside the bank never reaches the top in the same cycle. A bank accepts a lookup only while its response queue has room for every read in flight and its miss queue has an entry for every lookup in flight. Fetches read only the tags and answer with a done event to the launch gate instead of a response.
 
 Misses and fills
 ----------------

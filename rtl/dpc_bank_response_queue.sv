@@ -32,17 +32,9 @@ module dpc_bank_response_queue
   localparam int ENTRY_W = 2 + 2 + HALF_BITS + 8 + META_W + 1;
 
   logic [ENTRY_W-1:0] entry [DEPTH];
-  logic [ENTRY_W-1:0] write_entry;
-  logic [ENTRY_W-1:0] head;
-  logic [ENTRY_W-1:0] head_next;
-  logic [ENTRY_W-1:0] head_kept;
-  logic [ENTRY_W-1:0] head_advanced;
   logic [INDEX_W-1:0] write_pointer;
   logic [INDEX_W-1:0] read_pointer;
-  logic [INDEX_W-1:0] read_pointer_plus;
   logic               pop;
-
-  assign write_entry = {write_kind, write_dest, write_mask, write_meta, write_err, write_data};
 
   // Write each entry through its own clock gate
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -50,33 +42,14 @@ module dpc_bank_response_queue
       .clk     (clk),
       .enable  (write_valid && (write_pointer == INDEX_W'(index))),
       .scan_en (scan_en),
-      .d       (write_entry),
+      .d       ({write_kind, write_dest, write_mask, write_meta, write_err, write_data}),
       .q       (entry[index])
     );
   end
 
   assign resp_valid = (count != '0);
   assign pop        = resp_valid && resp_ready;
-
-  // Keep a copy of the entry at the read pointer in a register of its own, so that responses leave the
-  // bank from flops rather than through the entries' read multiplexer. Both candidates for the next
-  // head are formed from registers and the write, and resp_ready, which arrives late from the top,
-  // only picks between them
-  assign read_pointer_plus = read_pointer + INDEX_W'(1);
-  assign head_kept         = (write_valid && (write_pointer == read_pointer)) ? write_entry : head;
-  assign head_advanced     = (write_valid && (write_pointer == read_pointer_plus)) ? write_entry : entry[read_pointer_plus];
-  assign head_next         = pop ? head_advanced : head_kept;
-
-  // Clock the head while the queue holds an entry or takes one
-  dpc_bank_gated_register #(.WIDTH(ENTRY_W)) u_head (
-    .clk     (clk),
-    .enable  (resp_valid || write_valid),
-    .scan_en (scan_en),
-    .d       (head_next),
-    .q       (head)
-  );
-
-  assign {resp_kind, resp_dest, resp_mask, resp_meta, resp_err, resp_data} = head;
+  assign {resp_kind, resp_dest, resp_mask, resp_meta, resp_err, resp_data} = entry[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +61,7 @@ module dpc_bank_response_queue
         write_pointer <= write_pointer + INDEX_W'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer_plus;
+        read_pointer <= read_pointer + INDEX_W'(1);
       end
       count <= count + (INDEX_W+1)'(write_valid) - (INDEX_W+1)'(pop);
     end
