@@ -102,7 +102,9 @@ Entry ``i`` asks for the dwords at descriptor address ``a`` to ``a + n - 1`` (dw
 
 The launch preloads of one wave come in no fixed order, and those of different waves can interleave on a port with each other and with scalar-load responses. After the last launch preload of a wave has been accepted, the wave's grant is offered. ``launch_grant_err`` is 1 when any launch preload of the wave had ``err`` set, or when a table read of the wave failed. The entries of a failed table read (the four entries of that half of the table) give no preloads. A wave with no entries, or whose entries all failed, is granted with no preload.
 
-Grants come in no fixed order. Each grant answers exactly one launched wave, and carries its tag and its error bit, so a testbench matches grants with launches by tag. A wave is granted only after its table has been read, every line that its entries touch has been in the cache, and its launch preloads have all been accepted. The block holds at most 32 waves between the launch request handshake and the grant handshake, and at most 128 preload entries. A wave's slot and entries are freed at its grant handshake. ``launch_req_ready`` depends on the block's state only, never on the request. The block may hold an accepted request inside until a slot and ``2 * count`` entries are free. Wave tags need not be unique: two waves in flight may have the same tag.
+Grants come in the release order given below. Each grant answers exactly one launched wave, and carries its tag and its error bit, so a testbench matches grants with launches by tag. A wave is granted only after its table has been read, every line that its entries touch has been in the cache, and its launch preloads have all been accepted. The block holds at most 32 waves between the launch request handshake and the grant handshake, and at most 128 preload entries. A wave's slot and entries are freed at its grant handshake. ``launch_req_ready`` depends on the block's state only, never on the request. The block may hold an accepted request inside until a slot and ``2 * count`` entries are free. Wave tags need not be unique: two waves in flight may have the same tag.
+
+A wave is ready once its table has been read and every line that its entries touch has been in the cache. Ready waves are released one a cycle, oldest first, and released waves start their launch preloads and are granted in release order. A wave that became ready in an earlier cycle is older than one that became ready later, and of two waves that became ready in the same cycle the one launched first is older. The release follows the completion of the wave's last line without delay. While no other lookup, fill or launch is in flight and the preload ports are ready, the first launch preload of a wave that waited for a fill is offered exactly 22 cycles after the fill return that brought its last line, counting the cycle in which ``fill_rsp_valid`` is sampled high as 0. This holds for every wave slot, and also when the wave's last fetch was held back by a full bank while its table was read.
 
 Fill request and return
 ~~~~~~~~~~~~~~~~~~~~~~~

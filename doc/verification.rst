@@ -44,7 +44,7 @@ file                             part
 ``tb/dpc_hold_check.sv``         valid and payload hold check of an output link
 ================================ ===========================================================================================
 
-The L2 model answers every fill request once, after a random delay and in random order, and only while it holds a credit. Both it and the block leave a core reset with two credits with the L2, and each ``fill_rsp_credit`` pulse returns one. Bit 4 of ``fill_rsp_id`` is random in returns. Tests can set the delay range, the ready rate, and hold all answers back.
+The L2 model answers every fill request once, after a random delay and in random order, and only while it holds a credit. Both it and the block leave a core reset with two credits with the L2, and each ``fill_rsp_credit`` pulse returns one. Bit 4 of ``fill_rsp_id`` is random in returns. Tests can set the delay range, the ready rate, and hold all answers back. The walker cases also withhold chosen lines, or every line, and queue lines to be answered in turn, each as soon as it has been asked for and a credit is held, so that two queued lines are answered in consecutive cycles.
 
 Memory image
 ~~~~~~~~~~~~
@@ -58,11 +58,14 @@ byte address                  contents
 ``0x0002_0000_0000``          wide pool: 4096 lines with scrambled tag bits [39:18], mostly misses
 ``0x0003_0000_0000``          same-set pool: six lines of set 0 in each bank (the crossing pool uses the wide pool's lines)
 ``0x0005_0000_0000``          spread lines, one per entry of a spread table (below)
+``0x0006_0000_0000``          directed lines, one per entry of a directed table (below)
 ``0x0E00_0000_0000``          poisoned lines, which the L2 returns with ``fill_rsp_err``
 ``0x7000_0000_0000``          bind tables, whose contents never change
 ============================= ===================================================================================
 
 In a bind table, bits [43:40] of the table address select poison (``E``: both lines, ``D``: odd lines only), bits [39:36] the pool that its descriptors point into, and bit 35 a table whose entry 7 runs past SGPR 127. Entries of the crossing pool start at the last dword of a line and take 2 to 8 dwords, so a wave of 16 such entries touches 32 lines. Entry ``i`` writes SGPRs from ``8 * i`` (from ``64 + 8 * i`` with bit 35), so every launch preload of a wave has its own SGPR. Its dword count, offset and descriptor address come from a hash, and bits [63:56] hold noise that the block must ignore. Descriptors cross half-line and line boundaries.
+
+Directed tables (pool 7) are used only by the walker cases that time releases. Bits [33:13] of the table address number the line of entry 0 in the directed region, entry ``i`` lies inside the ``i``-th line after it, and bits [12:7] place the table itself in sets 0 to 15 of banks 0 and 2, apart from the directed lines that the cases fetch, which lie in sets 16 to 31.
 
 Spread tables (pool 6) are used only by the directed launch cases. Bits [11:7] of the table address give a cache set and bits [19:16] a mask of banks, and entry ``i`` lies inside one line of its own, in that set of the ``i``-th bank of the mask. Bits [23:20] move every line to a new round. A wave launched with one entry per bank therefore needs exactly one fetch per entry, and the 32 waves of one round never put more than two lines, tables included, into one set.
 
@@ -145,7 +148,7 @@ The review items are the rows of the design review.
      - 3, 33
    * - launch
      - 40 small launches with grants held, large launches with slow fills, two waves of 16 entries that each cross a line with the fills held, every count 0 to 31, poisoned tables and descriptors, SGPR wrap, preload ready at 5%, then launches mixed with loads, then the walker cases below
-     - 32-slot rule (32 waves held, the 33rd refused), ``launch_req_ready`` from state only, exact counters of the spread waves
+     - 32-slot rule (32 waves held, the 33rd refused), ``launch_req_ready`` from state only, exact counters of the spread waves, release order and delay
      - 21, 25, 26, 31, 32
    * - errors
      - hit and miss counts, DATA and CHECK flips in every bank, TAG flips in an empty set, beside a cached line and with four loads parked, DATA and CHECK together, an arm kept while the other banks fill, arming an idle bank, disarming, byte strobes, L2 poison alone and with flips armed, one arm with two fills back to back
@@ -175,7 +178,7 @@ The review items are the rows of the design review.
 Walker cases
 ~~~~~~~~~~~~
 
-Run ``launch`` ends with three directed cases of the launch gate, in the order of the table, with the full map run before and after the spread waves. In each the grants are held until every launch of the case is in, so that the waves take the slots in launch order.
+Run ``launch`` ends with six directed cases of the launch gate, in the order of the table, with the full map run before and after the spread waves. In the first three the grants are held until every launch of the case is in, so that the waves take the slots in launch order. The last three place each wave in a chosen slot: the block gives a new wave the lowest free slot, so every free slot below the target first takes an empty filler wave with the grants held, and the fillers are granted away before the case's lines are answered. They judge the release order and delay of the interface document (section Launch request and grant) at the preload and grant ports.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +196,15 @@ Run ``launch`` ends with three directed cases of the launch gate, in the order o
    * - spread waves
      - after an invalidate, one spread wave per slot (three lines for slot 21, two for slot 24, one for the rest) with the fills answered after 600 to 900 cycles, while both load ports read the cached tables
      - a wave released before its counter reaches zero (several done events, counts of three, counters that move without a done event), and a slot whose walk looks complete before its table is read
+   * - lone releases
+     - a one-fetch wave in every slot, eight at a time with every fetch withheld, then each wave's line answered alone. Its first launch preload must come exactly the release delay of the interface document after the fill return
+     - a slot left out of the pick of waves that have just become ready, which releases it a cycle late
+   * - age pairs
+     - 496 rounds of two pairs, every pair of slots once in each launch order. Waves A and C fetch one line of bank 0 (or 2) and B a line of bank 1 (or 3), and the two lines are answered in consecutive cycles, so that the second replay on A's line meets B's. A lone load miss replayed in banks 0 and 2 before each round makes C's replay come first. The first grant must go to the wave of the first replay, and the two that became ready together must follow oldest first
+     - an age bit of a slot pair flipped, stuck or updated wrongly, which grants the younger wave first or releases both in one cycle
+   * - blocked lane
+     - for the wave in each slot from 2 to 31: bank 3's miss queue is filled with ten load misses that the L2 withholds, two waves ahead fetch in bank 3 and a wave behind reads its table, so the wave's only fetch (to bank 1) waits at the walker's lane while the walk completes. Every other line is then answered, and the wave's line last and alone, with the release delay judged
+     - a wave released while its last fetch still waits in the walker's lane register
 
 Every run closes by waiting until nothing is owed, then checks that the L2 holds two credits and that ``STATUS`` reads 0. A watchdog stops a run that passes its cycle limit, or that owes transfers while nothing has moved for 20,000 cycles.
 
@@ -242,6 +254,6 @@ The bench leaves these out, because the ports cannot show them or the interface 
 - Two waves in flight with the same tag. Tags are unique in every run, so grants match launches by tag alone.
 - ``CTRL.CLEAR_COUNTERS`` in the same cycle as an increment, and ``ERR_ADDR`` ties inside one bank.
 - Counter wrap at 32 bits.
-- The order of grants, which the interface leaves free, so a change of the age order among waves that are ready together cannot be seen.
-- Launch latency, which no rule bounds, so a wave released a cycle late cannot be seen.
-- A wave released while its last fetch still waits in the walker's own lane register. The spread case shows such a release in the counters, but the bench cannot hold the walker's lane at the moment the walk of a given slot completes, so the case is left to chance.
+- The release delay under load. The interface document fixes it only while nothing else is in flight, so only the walker cases judge it.
+- Which of two lookups parked on one line replays first, which the interface leaves open. The age pairs judge each pair by the grant order that the replays give, and count how many pairs met as planned.
+- The slot of a wave in the blocked lane case below slot 2, because the two waves that fetch ahead of it take the slots below it.

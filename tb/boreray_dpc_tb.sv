@@ -23,6 +23,9 @@ module boreray_dpc_tb;
   localparam logic [1:0]  OKAY              = 2'd0;
   localparam logic [1:0]  SLVERR            = 2'd2;
 
+  // Cycles from the fill return that completes a lone wave to its first launch preload
+  localparam longint LONE_PRELOAD_CYCLES = 22;
+
   // Random streams of the test and of the ready generators
   localparam int TEST_STREAM  = 1;
   localparam int READY_STREAM = 2;
@@ -143,6 +146,20 @@ module boreray_dpc_tb;
   longint      preload_start_cycle [2];
   bit          preload_offered [2];
   int          vmid_choices [4];
+
+  // Launch timing at the ports, by wave tag
+  longint      first_preload_cycle [256];
+  longint      grant_offer_cycle [256];
+  logic [7:0]  grant_order [$];
+  bit          grant_offered;
+
+  // Waves of a walker case in launch order, and the slots that the case holds
+  int          plan_slot [$];
+  logic [47:6] plan_table [$];
+  int          plan_port [$];
+  logic [7:0]  plan_tag [$];
+  bit          case_slot_busy [32];
+  int          case_round;
 
   // Marks for the counter checks
   longint      mark_loads;
@@ -405,6 +422,26 @@ module boreray_dpc_tb;
     if (preload1_valid && !preload_offered[1]) preload_start_cycle[1] = cycle;
     preload_offered[0] = preload0_valid && !preload0_ready;
     preload_offered[1] = preload1_valid && !preload1_ready;
+  end
+
+  // Time each wave's first launch preload and grant offer, and keep the order of grants
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      grant_offered = 0;
+    end else begin
+      if (preload0_valid && preload0_wave[7] && first_preload_cycle[preload0_wave] < 0) begin
+        first_preload_cycle[preload0_wave] = cycle;
+      end
+      if (preload1_valid && preload1_wave[7] && first_preload_cycle[preload1_wave] < 0) begin
+        first_preload_cycle[preload1_wave] = cycle;
+      end
+      if (launch_grant_valid && !grant_offered) begin
+        if (grant_order.size() >= 256) grant_order.delete();
+        grant_offer_cycle[launch_grant_wave] = cycle;
+        grant_order.push_back(launch_grant_wave);
+      end
+      grant_offered = launch_grant_valid && !launch_grant_ready;
+    end
   end
 
   // Stop a run that hangs
@@ -964,6 +1001,9 @@ module boreray_dpc_tb;
     full_map(0);
     spread_launches(1);
     full_map(1);
+    lone_releases();
+    age_pairs(496);
+    for (int slot = 2; slot < 32; slot++) blocked_lane(slot);
   endtask
 
   // Release an empty wave from every slot: grants are held until 32 waves are in, so wave k takes slot k
@@ -1105,6 +1145,359 @@ module boreray_dpc_tb;
     if (fills != 32'(fetches)) fail($sformatf("spread waves: FILL_COUNT %0d, expected %0d", fills, fetches));
     u_l2.min_delay = 2;
     u_l2.max_delay = 30;
+  endtask
+
+  // Walker cases on the launch gate's release timing and order
+
+  // Make a directed table whose entry 0 lies in line `line_index` of the directed region. The table sits in bank
+  // 2 * place[0] and set place[4:1], apart from the descriptors, which use sets 16 to 31.
+  function automatic logic [47:6] direct_table(input int line_index, input int place);
+    logic [47:0] address;
+    address = TABLE_BASE | (48'(POOL_DIRECT) << 36) | (48'(line_index) << 13) | (48'(place) << 7);
+    return address[47:6];
+  endfunction
+
+  // Number a directed line of a round by bank and set (16 to 31)
+  function automatic int direct_line(input int round, input int bank, input int set);
+    return 128 * round + 4 * set + bank;
+  endfunction
+
+  // Find the line of entry 0 of a table
+  function automatic logic [47:6] first_line(input logic [47:6] table_address);
+    logic [63:0] entry;
+    entry = u_ref.read_entry(4'd6, table_address, 0);
+    return entry[45:4];
+  endfunction
+
+  // Launch a wave of VMID 6 on one preload port and return its tag
+  task automatic launch_tagged(input int port, input logic [47:6] table_address, input logic [4:0] count,
+                               output logic [7:0] tag);
+    tag = free_tag_on(port);
+    while (tag == 8'h00) begin
+      cycles(4);
+      tag = free_tag_on(port);
+    end
+    tag_busy[tag] = 1'b1;
+    first_preload_cycle[tag] = -1;
+    grant_offer_cycle[tag] = -1;
+    u_launch.push(tag, 4'd6, table_address, count);
+  endtask
+
+  // Cache the tables of the plan while the L2 still answers
+  task automatic cache_plan_tables();
+    foreach (plan_table[index]) load(index % 2, {plan_table[index], 1'b0}, 4'd6);
+    drain("walker case tables");
+  endtask
+
+  // Add a one-entry wave to the plan
+  function automatic void plan_wave(input int slot, input logic [47:6] table_address, input int port);
+    plan_slot.push_back(slot);
+    plan_table.push_back(table_address);
+    plan_port.push_back(port);
+  endfunction
+
+  // Forget the plan
+  function automatic void clear_plan();
+    plan_slot.delete();
+    plan_table.delete();
+    plan_port.delete();
+    plan_tag.delete();
+  endfunction
+
+  // Launch the planned waves into their slots, in plan order. A wave takes the lowest free slot, so each free slot
+  // below its target first takes an empty filler. Targets that rise in plan order share one group of fillers,
+  // which is granted away once the group is in, while the planned waves wait for their fetches.
+  task automatic place_plan();
+    bit         filler [32];
+    int         index;
+    int         target;
+    int         fillers;
+    int         planned;
+    int         waited;
+    longint     first;
+    longint     granted;
+    logic [7:0] tag;
+    index = 0;
+    while (index < plan_slot.size()) begin
+      grant_ready_percent = 0;
+      first = u_ref.launches_accepted;
+      fillers = 0;
+      planned = 0;
+      target = -1;
+      for (int slot = 0; slot < 32; slot++) filler[slot] = 1'b0;
+      while (index < plan_slot.size() && plan_slot[index] > target) begin
+        target = plan_slot[index];
+        for (int slot = 0; slot < target; slot++) begin
+          if (!case_slot_busy[slot]) begin
+            launch(any_vmid(), new_table(POOL_HOT, 4'h0, 0), 5'd0);
+            case_slot_busy[slot] = 1'b1;
+            filler[slot] = 1'b1;
+            fillers++;
+          end
+        end
+        if (case_slot_busy[target]) fail($sformatf("walker case: slot %0d planned twice", target));
+        launch_tagged(plan_port[index], plan_table[index], 5'd1, tag);
+        plan_tag.push_back(tag);
+        case_slot_busy[target] = 1'b1;
+        planned++;
+        index++;
+      end
+      wait_launches(first + fillers + planned, 4000, "planned waves");
+
+      // Grant the fillers away
+      granted = u_ref.grants;
+      grant_ready_percent = 100;
+      waited = 0;
+      while (u_ref.grants - granted < fillers && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (u_ref.grants - granted != fillers) begin
+        fail($sformatf("walker case: %0d grants while %0d fillers were owed", u_ref.grants - granted, fillers));
+      end
+      for (int slot = 0; slot < 32; slot++) if (filler[slot]) case_slot_busy[slot] = 1'b0;
+    end
+  endtask
+
+  // Wait until the L2 has been asked for a line
+  task automatic wait_asked(input logic [47:6] line, input string what);
+    int waited;
+    waited = 0;
+    while (!u_l2.asked(4'd6, line) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!u_l2.asked(4'd6, line)) fail($sformatf("%s: line %h never asked for", what, {line, 6'b0}));
+  endtask
+
+  // Wait for the grant handshake of a wave
+  task automatic wait_granted(input logic [7:0] tag, input string what);
+    int waited;
+    waited = 0;
+    while (tag_busy[tag] && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tag_busy[tag]) fail($sformatf("%s: wave %02h not granted after %0d cycles", what, tag, waited));
+  endtask
+
+  // Answer a withheld line alone and time the release of the wave that it completes
+  task automatic time_release(input logic [47:6] line, input logic [7:0] tag, input string what);
+    longint preload_delay;
+    longint grant_delay;
+    cycles(20);
+    u_l2.answer(4'd6, line);
+    wait_granted(tag, what);
+    preload_delay = first_preload_cycle[tag] - fill_return_cycle;
+    grant_delay = grant_offer_cycle[tag] - fill_return_cycle;
+    if (preload_delay != LONE_PRELOAD_CYCLES) begin
+      fail($sformatf("%s: first launch preload of wave %02h offered %0d cycles after the fill that completed it, expected %0d",
+                     what, tag, preload_delay, LONE_PRELOAD_CYCLES));
+    end
+    if (grant_delay <= preload_delay) fail($sformatf("%s: wave %02h granted before its preload", what, tag));
+  endtask
+
+  // One wave at a time in every slot, each completed by one fill
+  task automatic lone_releases();
+    int slot;
+    note("lone releases, a wave in every slot");
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    case_round++;
+    for (int group = 0; group < 4; group++) begin
+      clear_plan();
+      for (int index = 0; index < 8; index++) begin
+        slot = 8 * group + index;
+        plan_wave(slot, direct_table(direct_line(case_round, slot % 4, 16 + slot / 4), slot), slot % 2);
+      end
+      cache_plan_tables();
+      u_l2.directed = 1;
+      place_plan();
+      foreach (plan_table[index]) wait_asked(first_line(plan_table[index]), "lone release");
+      foreach (plan_table[index]) begin
+        time_release(first_line(plan_table[index]), plan_tag[index],
+                     $sformatf("lone release, slot %0d", plan_slot[index]));
+        case_slot_busy[plan_slot[index]] = 1'b0;
+      end
+      u_l2.directed = 0;
+      note($sformatf("lone releases: slots %0d to %0d done", 8 * group, 8 * group + 7));
+    end
+  endtask
+
+  // Pair slots by the circle method: every pair of slots once over 31 rounds of 16 pairs
+  function automatic void slot_pair(input int round, input int pair, output int first, output int second);
+    if (pair == 0) begin
+      first = 31;
+      second = round % 31;
+    end else begin
+      first = (round + pair) % 31;
+      second = (round + 31 - pair) % 31;
+    end
+  endfunction
+
+  // Make two waves ready in one cycle, two pairs a round. In each pair, wave A fetches a line of bank 0 (or 2) and
+  // wave C parks behind it on that line, while wave B fetches a line of bank 1 (or 3). The L2 answers the two lines
+  // in consecutive cycles, so the second replay on the first line meets B's. The first grant must go to the wave of
+  // the first replay, and the other two must follow oldest first.
+  task automatic age_pairs(input int rounds);
+    int          pair_a;
+    int          pair_b;
+    int          older [2];
+    int          younger [2];
+    int          third [2];
+    int          other;
+    int          wave_a [2];
+    int          wave_b [2];
+    int          wave_c [2];
+    int          seen [3];
+    int          planned;
+    int          tested;
+    logic [47:6] lines [2][2];
+    logic [7:0]  tags [3];
+    logic [7:0]  first;
+    logic [7:0]  second;
+    bit          a_older;
+    note($sformatf("age pairs, %0d rounds of two", rounds));
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    planned = 0;
+    tested = 0;
+    for (int round = 0; round < rounds; round++) begin
+      case_round++;
+      clear_plan();
+
+      // Pick two pairs and a third wave for each from a pair of the same circle round
+      for (int index = 0; index < 2; index++) begin
+        slot_pair((round / 8) % 31, 2 * (round % 8) + index, pair_a, pair_b);
+        slot_pair((round / 8) % 31, (2 * (round % 8) + index + 2) % 16, third[index], other);
+        older[index] = ((round % 2 == 0) != (round >= 248)) ? pair_a : pair_b;
+        younger[index] = ((round % 2 == 0) != (round >= 248)) ? pair_b : pair_a;
+      end
+
+      // Plan the older waves, then the younger and then the third waves, each set in rising slots
+      for (int set = 0; set < 3; set++) begin
+        for (int slot = 0; slot < 32; slot++) begin
+          for (int index = 0; index < 2; index++) begin
+            a_older = (index + round / 2) % 2 == 0;
+            if ((set == 0 && older[index] == slot && a_older) || (set == 1 && younger[index] == slot && !a_older)) begin
+              wave_a[index] = plan_slot.size();
+              plan_wave(slot, direct_table(direct_line(case_round, 2 * index, 16), slot), slot % 2);
+            end
+            if ((set == 0 && older[index] == slot && !a_older) || (set == 1 && younger[index] == slot && a_older)) begin
+              wave_b[index] = plan_slot.size();
+              plan_wave(slot, direct_table(direct_line(case_round, 2 * index + 1, 16), slot), slot % 2);
+            end
+            if (set == 2 && third[index] == slot) begin
+              wave_c[index] = plan_slot.size();
+              plan_wave(slot, direct_table(direct_line(case_round, 2 * index, 16), slot), slot % 2);
+            end
+          end
+        end
+      end
+      cache_plan_tables();
+
+      // Replay one lone load miss in banks 0 and 2 first. The ports leave open in which order the lookups parked on
+      // one line replay, and after a lone replay the banks take C's ahead of A's, so that A meets B as planned.
+      load(0, {fresh_line(0, 5000 + case_round), 1'b0}, 4'd6);
+      load(1, {fresh_line(2, 5000 + case_round), 1'b0}, 4'd6);
+      drain("age pair banks");
+
+      u_l2.directed = 1;
+      place_plan();
+      for (int index = 0; index < 2; index++) begin
+        lines[index][0] = first_line(plan_table[wave_a[index]]);
+        lines[index][1] = first_line(plan_table[wave_b[index]]);
+        wait_asked(lines[index][0], "age pair");
+        wait_asked(lines[index][1], "age pair");
+      end
+      cycles(20);
+
+      // Answer each pair's lines back to back and compare the grant order
+      for (int index = 0; index < 2; index++) begin
+        a_older = (index + round / 2) % 2 == 0;
+        tags[0] = plan_tag[wave_a[index]];
+        tags[1] = plan_tag[wave_b[index]];
+        tags[2] = plan_tag[wave_c[index]];
+        grant_order.delete();
+        u_l2.answer(4'd6, lines[index][0]);
+        u_l2.answer(4'd6, lines[index][1]);
+        for (int wave = 0; wave < 3; wave++) wait_granted(tags[wave], "age pair");
+        planned++;
+        if (grant_order.size() != 3) begin
+          fail($sformatf("age pair, slots %0d and %0d: %0d grants, expected 3", older[index], younger[index],
+                         grant_order.size()));
+        end else if (grant_order[0] == tags[2]) begin
+          // C replayed first, so A and B became ready together
+          tested++;
+          first = a_older ? tags[0] : tags[1];
+          second = a_older ? tags[1] : tags[0];
+          if (grant_order[1] != first || grant_order[2] != second) begin
+            fail($sformatf("age pair, slots %0d and %0d ready together: the younger, slot %0d, was granted first",
+                           older[index], younger[index], younger[index]));
+          end
+        end else if (grant_order[0] == tags[0]) begin
+          // A replayed first, so B and C, launched last, became ready together
+          if (grant_order[1] != tags[1] || grant_order[2] != tags[2]) begin
+            fail($sformatf("age pair, slots %0d and %0d ready together: the younger, slot %0d, was granted first",
+                           plan_slot[wave_b[index]], third[index], third[index]));
+          end
+        end else begin
+          fail($sformatf("age pair, slots %0d and %0d: wave B, slot %0d, granted ahead of both waves of the first line",
+                         older[index], younger[index], plan_slot[wave_b[index]]));
+        end
+        cycles(10);
+      end
+      for (int slot = 0; slot < 32; slot++) case_slot_busy[slot] = 1'b0;
+      u_l2.directed = 0;
+      if (round % 62 == 61) note($sformatf("age pairs: %0d rounds done", round + 1));
+    end
+    note($sformatf("age pairs: %0d of %0d pairs ready in one cycle as planned", tested, planned));
+  endtask
+
+  // Hold a wave's only fetch in the walker's lane register while its walk completes. Bank 3's miss queue is filled
+  // with load misses that the L2 holds, two waves ahead fetch in bank 3 and a wave behind reads its table, so the
+  // lane's input register at the top is full when the fetch leaves the walk. The wave must not be released before
+  // the fill of that fetch.
+  task automatic blocked_lane(input int slot);
+    logic [47:6] miss_line;
+    logic [47:6] wave_line;
+    int          waited;
+    note($sformatf("blocked lane, wave in slot %0d", slot));
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    case_round++;
+    clear_plan();
+    plan_wave(slot - 2, direct_table(direct_line(case_round, 3, 16), slot - 2), 0);
+    plan_wave(slot - 1, direct_table(direct_line(case_round, 3, 17), slot - 1), 1);
+    plan_wave(slot, direct_table(direct_line(case_round, 1, 16), slot), slot % 2);
+    if (slot < 31) plan_wave(slot + 1, direct_table(direct_line(case_round, 1, 17), slot + 1), 0);
+    cache_plan_tables();
+    wave_line = first_line(plan_table[2]);
+
+    // Fill bank 3's miss queue with loads that the L2 holds
+    u_l2.directed = 1;
+    for (int index = 0; index < 10; index++) begin
+      miss_line = fresh_line(3, 10000 + 16 * case_round + index);
+      load(index % 2, {miss_line, 1'b0}, 4'd6);
+    end
+    cycles(60);
+
+    place_plan();
+    cycles(40);
+
+    // Answer everything but the wave's own line, then that line alone
+    u_l2.withhold(4'd6, wave_line);
+    u_l2.directed = 0;
+    waited = 0;
+    while ((u_ref.waves.num() > 1 || u_ref.loads_answered < u_ref.loads_accepted || u_sload0.backlog() > 0
+            || u_sload1.backlog() > 0 || u_l2.pending() > 1) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_ref.waves.num() != 1) fail($sformatf("blocked lane, slot %0d: %0d waves in flight, expected only the blocked one",
+                                               slot, u_ref.waves.num()));
+    time_release(wave_line, plan_tag[2], $sformatf("blocked lane, slot %0d", slot));
+    for (int index = 0; index < 32; index++) case_slot_busy[index] = 1'b0;
   endtask
 
   // Loads and launches together with every setting random
@@ -2016,7 +2409,14 @@ module boreray_dpc_tb;
     preload_ready_percent[0] = 100;
     preload_ready_percent[1] = 100;
     grant_ready_percent = 100;
-    for (int tag = 0; tag < 256; tag++) tag_busy[tag] = 1'b0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_busy[tag] = 1'b0;
+      first_preload_cycle[tag] = -1;
+      grant_offer_cycle[tag] = -1;
+    end
+    for (int slot = 0; slot < 32; slot++) case_slot_busy[slot] = 1'b0;
+    grant_offered = 0;
+    case_round = 0;
     table_counter = 0;
     generation = 0;
     vmid_choices[0] = 0;

@@ -31,6 +31,11 @@ module dpc_l2_model
   bit          hold;
   int unsigned release_budget;
   bit          oldest_first;
+  bit          directed;
+
+  // Lines answered only through the answer queue, and that queue, {vmid, line}
+  bit          withheld [logic [45:0]];
+  logic [45:0] answer_queue [$];
 
   // Requests in flight, by identifier
   bit           busy [IDS];
@@ -66,6 +71,7 @@ module dpc_l2_model
     hold = 0;
     release_budget = 0;
     oldest_first = 0;
+    directed = 0;
     credits = 2;
     cycle = 0;
     requests = 0;
@@ -104,6 +110,25 @@ module dpc_l2_model
     return total;
   endfunction
 
+  // Keep a line back until it is queued for an answer
+  function automatic void withhold(input logic [3:0] space, input logic [47:6] address);
+    withheld[{space, address}] = 1'b1;
+  endfunction
+
+  // Answer a line as soon as it is asked for and a credit is held, after the lines queued before it
+  function automatic void answer(input logic [3:0] space, input logic [47:6] address);
+    withheld.delete({space, address});
+    answer_queue.push_back({space, address});
+  endfunction
+
+  // Tell whether a line has been asked for and not answered
+  function automatic bit asked(input logic [3:0] space, input logic [47:6] address);
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && line[id] == address && vmid[id] == space) return 1;
+    end
+    return 0;
+  endfunction
+
   // Check a new request
   function automatic void take_request(input logic [47:6] address, input logic [3:0] space, input logic [4:0] id);
     int slot;
@@ -129,6 +154,18 @@ module dpc_l2_model
     due[slot] = cycle + min_delay + draw(STREAM, max_delay - min_delay + 1);
     asked_at[slot] = cycle;
     requests++;
+  endfunction
+
+  // Send the answer to one request at the next falling edge
+  function automatic void send(input int id);
+    busy[id] = 1'b0;
+    credits--;
+    fills++;
+    last_fill_cycle = cycle;
+    next_valid = 1'b1;
+    next_id = {1'(next_random(STREAM)), 4'(id)};
+    next_data = memory_line(vmid[id], line[id], line_generation[id]);
+    next_err = poisoned(line[id]);
   endfunction
 
   // Serve the link
@@ -167,11 +204,19 @@ module dpc_l2_model
         take_request(fill_req_addr, fill_req_vmid, fill_req_id);
       end
 
-      // Answer one due request, in random order or the oldest first; a held L2 answers only its release budget
-      if (credits > 0 && (!hold || release_budget > 0) && send_now) begin
+      // Answer the head of the answer queue once it is asked for. Otherwise, unless directed, answer one due
+      // request that is not withheld, in random order or the oldest first; a held L2 answers only its release budget.
+      choice = -1;
+      for (int id = 0; id < IDS; id++) begin
+        if (answer_queue.size() > 0 && busy[id] && {vmid[id], line[id]} == answer_queue[0]) choice = id;
+      end
+      if (credits > 0 && choice >= 0) begin
+        void'(answer_queue.pop_front());
+        send(choice);
+      end else if (credits > 0 && !directed && (!hold || release_budget > 0) && send_now) begin
         ready_ids.delete();
         for (int id = 0; id < IDS; id++) begin
-          if (busy[id] && due[id] <= cycle) ready_ids.push_back(id);
+          if (busy[id] && due[id] <= cycle && !withheld.exists({vmid[id], line[id]})) ready_ids.push_back(id);
         end
         if (ready_ids.size() > 0) begin
           choice = ready_ids[draw(STREAM, ready_ids.size())];
@@ -179,14 +224,7 @@ module dpc_l2_model
             foreach (ready_ids[index]) if (asked_at[ready_ids[index]] < asked_at[choice]) choice = ready_ids[index];
           end
           if (hold) release_budget--;
-          busy[choice] = 1'b0;
-          credits--;
-          fills++;
-          last_fill_cycle = cycle;
-          next_valid = 1'b1;
-          next_id = {1'(next_random(STREAM)), 4'(choice)};
-          next_data = memory_line(vmid[choice], line[choice], line_generation[choice]);
-          next_err = poisoned(line[choice]);
+          send(choice);
         end
       end
     end

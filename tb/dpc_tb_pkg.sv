@@ -7,6 +7,7 @@ package dpc_tb_pkg;
   localparam logic [47:0] SET_BASE     = 48'h0003_0000_0000;
   localparam logic [47:0] FRESH_BASE   = 48'h0004_0000_0000;
   localparam logic [47:0] SPREAD_BASE  = 48'h0005_0000_0000;
+  localparam logic [47:0] DIRECT_BASE  = 48'h0006_0000_0000;
   localparam logic [47:0] POISON_BASE  = 48'h0E00_0000_0000;
   localparam logic [47:0] TABLE_BASE   = 48'h7000_0000_0000;
 
@@ -21,6 +22,9 @@ package dpc_tb_pkg;
 
   // Directed pool, outside the random choices: one line per entry, each in its own bank and set
   localparam int POOL_SPREAD = 6;
+
+  // Directed pool of the walker cases: each entry lies inside one line that the table address names
+  localparam int POOL_DIRECT = 7;
 
   localparam int HOT_LINES  = 16;
   localparam int WIDE_LINES = 4096;
@@ -180,6 +184,21 @@ package dpc_tb_pkg;
     return {hash[31:24], 7'(8 * index + hash[10:8] % (9 - count)), 3'(count - 1), address[47:6], 4'(offset)};
   endfunction
 
+  // Build entry `index` of a directed table. Table address bits [33:13] give the line of entry 0, counted from
+  // DIRECT_BASE, and entry i lies inside the i-th line after it. Bits [12:6] only place the table in the cache.
+  function automatic logic [63:0] direct_entry(input logic [47:6] table_address, input int index,
+                                               input logic [31:0] hash);
+    logic [47:0] address;
+    int          offset;
+    int          count;
+    int          room;
+    address = DIRECT_BASE + ((48'(table_address[33:13]) + 48'(index)) << 6);
+    offset = hash[6:3];
+    room = (16 - offset < 8) ? 16 - offset : 8;
+    count = 1 + hash[2:0] % room;
+    return {hash[31:24], 7'(8 * index + hash[10:8] % (9 - count)), 3'(count - 1), address[47:6], 4'(offset)};
+  endfunction
+
   // Build bind-table entry `index` (0 to 15) of a table. Tables with address bit 35 set start their SGPRs at 64 and
   // let entry 7 run past SGPR 127, so they are launched with at most 8 entries to keep every SGPR of a wave apart.
   // Entries of the crossing pool start at the last dword of a line and take at least two dwords.
@@ -197,6 +216,7 @@ package dpc_tb_pkg;
     spread = mix({hash, 32'h51ed_270b});
     pool = table_address[39:36];
     if (pool == POOL_SPREAD) return spread_entry(table_address, index, hash);
+    if (pool == POOL_DIRECT) return direct_entry(table_address, index, hash);
     count = (pool == POOL_CROSS) ? 2 + hash[2:0] % 7 : 1 + hash[2:0];
     offset = hash[6:3] % (9 - count);
     base = 8 * index;
