@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set repair_hold_margin 10
 set repair_route_iterations 10
-set repair_route_options {}
 if {[file exists flow/$level.repair.tcl]} {
   source flow/$level.repair.tcl
 }
@@ -75,7 +74,11 @@ if {!$needs_repair} {
   puts "repair: $touched nets to route again"
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
-    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1 {*}$repair_route_options
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  if {[info exists repair_route_again_seconds]} {
+    detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
+      -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1 -droute_time_limit $repair_route_again_seconds
+  }
 
   # Time the repaired layout
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
