@@ -75,10 +75,6 @@ if {!$needs_repair} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-  if {[info exists repair_route_again_seconds]} {
-    detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
-      -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1 -droute_time_limit $repair_route_again_seconds
-  }
 
   # Time the repaired layout
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
