@@ -83,6 +83,11 @@ foreach pair $macro_clocks {
   incr index
 }
 
+# A level may delay a partition's clock pin after the tree is built
+if {[llength [info procs level_clock_offsets]]} {
+  level_clock_offsets
+}
+
 # Time against the built tree, with port budgets from the mean arrival
 set ::clock_tree_built 1
 read_constraints
