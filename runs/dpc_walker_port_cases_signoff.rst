@@ -4,7 +4,7 @@ Walker: whole sign-off with the launch gate's cases at the ports
 What was run
 ------------
 
-``signoff run signoff/dpc_walker.toml -j 6 --record`` from 12:18 to 13:00 on 21 December, at commit 4305133, on the walker's layout of commit 5b06a45, rebuilt bit for bit from the present scripts (the DEF's checksum is unchanged). Its testbench is that of commit 4305133, whose launch run ends with the launch gate's cases driven and judged at the top's ports.
+``signoff run signoff/dpc_walker.toml -j 6 --record`` from 12:18 to 13:00 on 21 December, at commit 5779a1b, on the walker's layout of commit 5b06a45, rebuilt bit for bit from the present scripts (the DEF's checksum is unchanged). Its testbench is that of commit d9c41e0, whose launch run ends with the launch gate's cases driven and judged at the top's ports.
 
 Result
 ------
@@ -21,7 +21,7 @@ Result
   SIGNOFF PASS dpc_walker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ================================ =============== ===================
-figure                           commit d694037  commit 4305133
+figure                           commit d694037  commit 5779a1b
 ================================ =============== ===================
 mutants caught, all              20 of 30        28 of 30 (93.3%)
 mutants caught, control          18 of 20        18 of 20 (90%)
