@@ -35,11 +35,11 @@ boreray_dpc-revb,setup_slack_ns,-0.264767
 boreray_dpc-revb,synth_cells,16149
 boreray_dpc-revb,timed_endpoints,26515
 boreray_dpc-revb,wire_length_um,1.1873e+06
-dpc_bank,bench_first_replay_latency_cycles,11
+dpc_bank,bench_first_replay_latency_cycles,12
 dpc_bank,bench_hit_dwords_per_cycle,16
-dpc_bank,bench_hit_latency_cycles,8
-dpc_bank,bench_workload_end_ns,1580.8
-dpc_bank,bench_workload_start_ns,671.8
+dpc_bank,bench_hit_latency_cycles,9
+dpc_bank,bench_workload_end_ns,1597.1
+dpc_bank,bench_workload_start_ns,688.1
 dpc_bank,cell_area_um2,4041.75
 dpc_bank,core_area_um2,12785
 dpc_bank,die_area_um2,13035.5
@@ -52,11 +52,11 @@ dpc_bank,setup_slack_ns,0.029635
 dpc_bank,synth_cells,14926
 dpc_bank,timed_endpoints,24946
 dpc_bank,wire_length_um,185332
-dpc_bank-revb,bench_first_replay_latency_cycles,11
+dpc_bank-revb,bench_first_replay_latency_cycles,12
 dpc_bank-revb,bench_hit_dwords_per_cycle,16
-dpc_bank-revb,bench_hit_latency_cycles,8
-dpc_bank-revb,bench_workload_end_ns,1578
-dpc_bank-revb,bench_workload_start_ns,669
+dpc_bank-revb,bench_hit_latency_cycles,9
+dpc_bank-revb,bench_workload_end_ns,1595.3
+dpc_bank-revb,bench_workload_start_ns,686.3
 dpc_bank-revb,cell_area_um2,4054.17
 dpc_bank-revb,core_area_um2,12785
 dpc_bank-revb,die_area_um2,13035.5
@@ -65,7 +65,7 @@ dpc_bank-revb,excepted_endpoints,0
 dpc_bank-revb,exceptions,4
 dpc_bank-revb,hold_slack_ns,0.014897
 dpc_bank-revb,period_ns,0.909
-dpc_bank-revb,power_mw,34.5419
+dpc_bank-revb,power_mw,34.5418
 dpc_bank-revb,setup_slack_ns,0.031027
 dpc_bank-revb,synth_cells,15207
 dpc_bank-revb,timed_endpoints,24950
