@@ -56,6 +56,19 @@ top_response_stages           boreray_dpc   finish         -61      -322     +1.
                                                            (extracted)                                                  (commit 687c88c)
 top_stages_signoff            boreray_dpc   sign-off       -84.6    -823     -14.2     18 edges   136      5,583 um2    SIGNOFF FAIL,
                                                                                                                         20 checks pass
+top_layout_trials             boreray_dpc   global route   -180.6   -3,631   +9.8     4 edges    -        20,966 cells M7 pairs 0.544 um,
+                                                                                                                        M6 pair at walker
+top_layout_trials             boreray_dpc   global route   -395.0   -299,686 -25.8    18,001     -        -            lower response stages
+                                                                                       edges                            in the south strip
+dpc_walker_port_cases_signoff dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS,
+                                                                                                                        mutants 93.3%
+dpc_bank_signoff_repeat       dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS
+dpc_bank_signoff_repeat       dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        +138 cells   SIGNOFF PASS
+                              B
+top_walker_clock_checks       boreray_dpc   sign-off       -83.9    -597     met       4 edges    1,062    39,244 cells checks only, layout
+                                            checks                                                                      L1
+top_walker_clock_checks       boreray_dpc   sign-off       -39.2    -134     met       27 edges   1,500    37,570 cells checks only, layout
+                                            checks                                                                      L2 (commit 96c1b1a)
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
