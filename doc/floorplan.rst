@@ -233,8 +233,9 @@ Level  Straps                                                       Pins
 ====== ============================================================ ====
 Bank   M1 and M2 rails, M5 every 5.4 um, M6 every 5.4 um            M6
 Walker M1 and M2 rails, M5 every 2.7 um                             M5
-Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas, M7 M7
-       pairs (1.088 um) every 10.8 um through the banks' centres
+Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas and M7
+       over the walker, an M6 pair through the walker's centre line,
+       M7 pairs (0.544 um) every 5.4 um through the banks' centres
 ====== ============================================================ ====
 
 The macros' supply pins are M4 lines, which join the M5 straps above them.
@@ -255,14 +256,16 @@ grid alone was changed on one placement, but they took the vertical tracks of
 the channel between the bank columns and the route did not converge, so the
 top keeps M5 every 5.4 um.
 
-Sign-off's drop analysis feeds each bank's current into every one of its M6
-pin stripes at the bank's centre line. With the M7 pairs 5.4 um from that
-line, the stripes' M6 from the nearest crossing carried about 1.6 mA each
-way and the drop read 1.72% at the banks. The top's M7 pairs (ground, then
-power, 1.088 um wide and 0.192 um apart) are therefore laid on their 10.8 um
-grid through the first bank's centre; the second column's centre lies
-0.24 um from its nearest pair, since the columns are 151.44 um apart. The
-double width doubles the cuts of each crossing.
+Sign-off's drop analysis feeds each partition's current into every one of its
+pin stripes at the partition's centre line. With the M7 pairs 5.4 um from the
+banks' centre line, the bank's M6 stripes from the nearest crossing carried
+about 1.6 mA each way and the drop read 1.72% at the banks. The top's M7 pairs
+(ground, then power, 0.544 um wide and 0.192 um apart, the widest that the
+M7 maximum width of 640 nm allows) are therefore laid every 5.4 um through the
+first bank's centre; the second column's centre lies 0.24 um from its nearest
+pair, since the columns are 151.44 um apart. An M6 pair is laid through the
+walker's centre line in the same way. With both, sign-off reads 0.56% on VDD
+and 0.57% on VSS at the top (checks on the layout of commit 96c1b1a).
 
 Clock
 -----

@@ -209,7 +209,7 @@ Port budgets
      - south
      - ``clk`` at the southwest corner; scan 5 ns in shift
 
-A link's budget holds for its ready and credit signals too. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
+A link's budget holds for its ready and credit signals too. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. In shift, ``ctrl_clk_out`` carries the scan clock and is timed as data against it. Because it changes every half period, its two budgets share the 5 ns between edges: it must be valid 4.5 ns ahead of the partner's edge and hold for 0.5 ns after it.
 
 Physical plan
 -------------
