@@ -4,41 +4,41 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** Every level has a routed layout, a GDS and a whole sign-off run in both modes. The bank was signed off in both revisions (SIGNOFF PASS for revision A and for revision B, the late change made by ECO) at commits 5b06a45 and cff3c22; its layout is unchanged since, but its testbench includes the top's RTL, which commit acae0ba changed, so those runs no longer match the sources and must be repeated. The walker is routed clean, and its whole run at commit 70801e7 passed every check but design: launch-gate cases that caught 28 of 30 mutants read the walker's ports through the design's hierarchy, which sign-off does not allow a testbench. Those cases were taken out again (commit ec17368), so its mutants are back at 20 of 30 against a bar of 85% and on the pending list. The top's latest whole run (layout of commit 687c88c) fails: setup misses by 85 ps at SS on 41 endpoints (265 ps on 2,455 before the response and fill request stages), and hold, the skew of its port registers, slew, static drop, routing, layout against netlist and DRC stay open; the flat clock check finds 144 ps of core clock skew against 100 ps. The top of revision B has not been run again on this layout. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
+**Status: not signed off.** The bank and the walker are signed off: SIGNOFF PASS for the bank in revision A (commit e17fdd5) and in revision B, the late change made by ECO (commit 68bc35b), and for the walker (commit 5779a1b), each a whole run in both modes on the layouts that the present scripts build. The top is not: its layout of commit 96c1b1a was checked with `signoff run --only` (every layout check, no whole run), and setup, slew, routing, layout against netlist, the flat clock skew and the walker's clock insertion stay open. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commits given there; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the runs named in the last column, at the commits given there; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates. The top's figures come from `signoff run signoff/boreray_dpc.toml --only parasitics,slack,clocks,electrical,constrained,sdc,exceptions,corners,power,ir,routing,lvs,drc` on the layout of commit 96c1b1a ("top checks" below).
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -84.6 ps, 41 endpoints (open) | whole sign-off runs: bank commit 5b06a45, revision B cff3c22, walker 70801e7, top d0e9aab (layout of 687c88c) |
-| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | -14.2 ps in func on the fill return inputs, -29.1 ps at ctrl_clk_out in shift (open) | as above |
-| hit throughput, two streams | at least 16 dwords a cycle | 16.00 | | 16.00 | testbench workload run: bank at commit 5b06a45, top at d0e9aab |
-| hit latency | at most 9 cycles | 8 before commit acae0ba | | 9 | testbench workload run: bank at commit 5b06a45, top at d0e9aab |
-| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25) and the revision B bank's whole run (commit cff3c22) |
-| clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 198 ps inside | 147 ps inside | 494 ps to the top's registers, 208 to 238 ps to partition pins | `make check-clock` at commit d0e9aab on the sign-off netlists of the runs in the first row |
-| skew | 100 ps flat | 26 ps | 15 ps | 144 ps flat (open) | partitions: their whole runs (first row); flat: `make check-clock` at commit d0e9aab |
-| port-register skew | 45 ps around the mean | passes (B: 14 ps) | passes | 50 ps at SS (open) | clocks check of the whole runs named in the first row |
-| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 534.6 x 267.3 um, channels 11.9 um | `make check-floorplan` on the layouts of commits 19ae3d4 (partitions) and 687c88c (top) |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists of the layouts of commits 19ae3d4 and 687c88c; `make check-scan-boreray_dpc` passes on the final netlists at commit d0e9aab |
-| SLVT share | at most 32% of cells | 11.0% | 11.9% | 0.9% | flow finish reports of the layouts of commits 19ae3d4 and 687c88c |
-| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 1.01% VDD, 1.10% VSS at the walker (open) | whole runs named in the first row |
-| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | tested in place by the top's testbench | 99.6% and 99.5% | whole runs named in the first row |
-| mutants caught, all and control | 85% and 70% | 86.7% and 75% (B 86.7% and 80%) | 66.7% and 90% without the cases that read inside the design (open; 93.3% with them, commit 70801e7) | 90% and 80% | whole runs named in the first row |
-| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | 98 markers of the M7 maximum width on the 1.088 um straps, 8 spacing markers, 57 shorts (open) | whole runs named in the first row |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run, commit cff3c22 (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B, at their commits | FAIL on design at commit 70801e7; OPEN on mutants alone without those cases (commit d694037) | FAIL | whole runs named in the first row |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -39.2 ps, 9 endpoints (open) | whole sign-off runs: bank commit e17fdd5, revision B 68bc35b, walker 5779a1b; top checks |
+| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | +9.6 ps, both modes met | as above |
+| hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the bank's whole run, commit e17fdd5 |
+| hit latency | at most 9 cycles | | | 9 | as above |
+| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25); revision B's whole run at commit 68bc35b meets its goals |
+| clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 194 ps inside | 143 ps inside | 529 ps to the top's registers; 226 to 286 ps to the bank pins, 349.5 ps to the walker pin (open) | `make check-clock` on the sign-off netlists and parasitics of the runs above |
+| skew | 100 ps flat | 26 ps | 15 ps | 155 ps flat (open) | partitions: their whole runs; flat: `make check-clock` as above |
+| port-register skew | 45 ps around the mean | passes (B passes) | passes | 27.6 ps | clocks check of the runs above |
+| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um | 139.5 x 93.4 um, 51.9% | 66.4 x 66.4 um, 53.9% | 534.6 x 267.3 um, channels 11.9 um | `make check-floorplan` on the layouts of commits 19ae3d4 (partitions) and 96c1b1a (top) |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists of the layouts above; `make check-scan-boreray_dpc` passes on the final netlists with the top of commit 96c1b1a |
+| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.8% | flow finish reports of the layouts above |
+| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.56% VDD, 0.57% VSS | whole runs above; top checks |
+| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% at commit d0e9aab | whole runs above; the top's coverage was not repeated with the present testbench |
+| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 90% and 80% at commit d0e9aab | as above |
+| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | no M7 width markers; 316 spacing markers on M4 to M7 and V4 to V6 at the channel crossing and the column channel's north end, in the 292 windows drawn; 159 shorts (open) | whole runs above; top checks |
+| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run, commit 68bc35b (goal eco_cells_added_or_moved) |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | PASS | not run whole; the top checks leave slack, electrical, routing, lvs and drc open | whole runs above |
 
-The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff.rst](runs/dpc_bank_signoff.rst) and [dpc_bank_revb_signoff.rst](runs/dpc_bank_revb_signoff.rst), the walker's in [dpc_walker_signoff.rst](runs/dpc_walker_signoff.rst), [dpc_walker_mutants.rst](runs/dpc_walker_mutants.rst) and [dpc_walker_timing_cases_signoff.rst](runs/dpc_walker_timing_cases_signoff.rst), the top's latest in [top_stages_signoff.rst](runs/top_stages_signoff.rst) (with the layout runs before it in [top_response_stages.rst](runs/top_response_stages.rst)), and the figures of each whole run in runs/signoff.csv. The top's layout is that of commit 687c88c; its partitions are those of commit 5b06a45, rebuilt bit for bit from the present scripts.
+The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff_repeat.rst](runs/dpc_bank_signoff_repeat.rst), the walker's in [dpc_walker_port_cases_signoff.rst](runs/dpc_walker_port_cases_signoff.rst), the top's latest in [top_walker_clock_checks.rst](runs/top_walker_clock_checks.rst) (with the trials before it in [top_layout_trials.rst](runs/top_layout_trials.rst)), and the figures of each whole run in runs/signoff.csv. The partitions' layouts are those of commit 5b06a45, rebuilt bit for bit from the present scripts.
 
 The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 534.600 x 267.300 um (142,898.6 um2), core 530.280 x 262.980 um (139,453.0 um2).
 
 ## Open items
 
-- **Top level.** Setup misses by 85 ps at SS on single wires from the top's registers into the partitions (the worst into the walker's done_slot pins), because the top's tree clocks its registers up to 494 ps after the root while the partitions' pins are reached at 208 to 238 ps; hold misses by 14 ps at FF on the fill return's data inputs, and the forwarded ctrl_clk_out misses its shift budget by 50 ps. The port registers spread 50 ps around their mean against 45 ps, 15 pins break the slew limit, and the flat clock check finds 144 ps of skew. Detailed routing leaves 136 violations (72 shorts, 57 of them read by the layout-versus-netlist check) where the channel between the bank columns crosses the middle channel and at its north end. The static drop is 1.10% at the walker, and the M7 straps, widened to 1.088 um for it, break the M7 maximum width of 640 nm. The record of the latest run lists the next steps ([runs/top_stages_signoff.rst](runs/top_stages_signoff.rst)).
-- **Partitions' whole runs:** the bank's recorded runs of both revisions predate the top RTL of commit acae0ba, which their testbench includes, and must be repeated. The walker's mutants stand at 20 of 30 against 85%: the launch-gate cases that caught 28 of 30 must be rebuilt on the block's ports, since the bench controls when the L2 answers each line and the grants and launch preloads show at the ports ([runs/dpc_walker_timing_cases_signoff.rst](runs/dpc_walker_timing_cases_signoff.rst)).
-- **Revision B top:** merged again with the present top layout (`make eco-top`), but its whole run was not repeated; its record ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)) describes the previous layout.
+- **Top level.** Setup misses by 39 ps at SS on 9 endpoints, on the scalar-load lanes from the west input registers to the lower banks' req_valid. The top's tree clocks its registers up to 529 ps after the root, while it reaches the banks' clock pins at 226 to 286 ps, so the flat skew is 155 ps against 100 ps. The walker's clock pin sits behind three delay buffers, which met the walker's inputs from the top (84 ps short before) but put the pin at 349.5 ps against its limit of 320 ps. The cause lies in the tree: no layer crosses a bank horizontally, so its branches detour round the banks and the routed tree is about 150 ps later than the tree builder estimated; a tree laid along the strips and channels is the next work. Six pins break the slew limit, the worst at 690 ps. The sign-off's router check finds 1,829 violations (278 shorts), 86% of them where the channel between the bank columns crosses the middle channel and at its north end, and the layout-versus-netlist trace finds 159 shorts and the DRC deck 316 spacing markers in the same places. The M7 straps now keep to the M7 maximum width, and the static drop, hold, the forwarded control clock and the port-register spread pass. The record of the latest checks lists the next steps ([runs/top_walker_clock_checks.rst](runs/top_walker_clock_checks.rst)).
+- **Top's whole run:** not repeated on the present layout; the top's testbench, coverage and mutants at the present commit ran only inside the partitions' whole runs (the same testbench), and its design, equivalence, gate-level and crossing checks last ran at commit d0e9aab.
+- **Revision B top:** merged again with the present top layout (`make eco-top`), but its whole run was not repeated; its record ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)) describes an earlier layout.
 - **Sign-off tool:** nothing found wrong with the command.
 
 ## Using the repository
