@@ -31,6 +31,8 @@ Layout L2::
   PASS  clocks, ir, power, parasitics, corners, constrained, sdc, exceptions (clocks and ir fail only on their pending rows, now removed)
   figures: power_mw=24.523 setup_slack_ns=-0.039222 hold_slack_ns=0.009614 port_skew_ns=0.0276 ir_drop_pct=0.567
 
+``signoff run signoff/boreray_dpc.toml --only lock,design,bench,coverage,mutants`` at commit 934d6e3 (15:23 to 16:08) passed all five: 99.6% of lines and 99.5% of branches covered, 93.3% of all mutants and 80% of control mutants caught, hit latency 9 cycles and 16 dwords a cycle.
+
 The project's checks::
 
   FLAT func SS setup_wns -0.035 setup_tns -0.228 hold_wns -0.010 hold_tns -0.081
@@ -80,4 +82,4 @@ Next steps
 Not checked
 -----------
 
-The top's whole run was not repeated, so its design, bench, coverage, mutants, equivalence, gate-level, crossing and levels checks did not run on these layouts. The DRC deck of layout L1 did not finish. Paths through the SRAMs rest on their typical-only views and are estimates.
+The top's whole run was not repeated, so its equivalence, gate-level, crossing and levels checks did not run on these layouts. The DRC deck of layout L1 did not finish. Paths through the SRAMs rest on their typical-only views and are estimates.

@@ -14,7 +14,7 @@ Figures come from the runs named in the last column, at the commits given there;
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | -39.2 ps, 9 endpoints (open) | whole sign-off runs: bank commit e17fdd5, revision B 68bc35b, walker 5779a1b; top checks |
 | hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | +9.6 ps, both modes met | as above |
-| hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the bank's whole run, commit e17fdd5 |
+| hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench: bank's whole run at commit e17fdd5, top's bench run at 934d6e3 |
 | hit latency | at most 9 cycles | | | 9 | as above |
 | first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25); revision B's whole run at commit 68bc35b meets its goals |
 | clock insertion | 595 ps to a register, 260 ps inside a partition, 320 ps to a partition pin | 194 ps inside | 143 ps inside | 529 ps to the top's registers; 226 to 286 ps to the bank pins, 349.5 ps to the walker pin (open) | `make check-clock` on the sign-off netlists and parasitics of the runs above |
@@ -24,8 +24,8 @@ Figures come from the runs named in the last column, at the commits given there;
 | scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists of the layouts above; `make check-scan-boreray_dpc` passes on the final netlists with the top of commit 96c1b1a |
 | SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.8% | flow finish reports of the layouts above |
 | static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.56% VDD, 0.57% VSS | whole runs above; top checks |
-| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% at commit d0e9aab | whole runs above; the top's coverage was not repeated with the present testbench |
-| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 90% and 80% at commit d0e9aab | as above |
+| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% | whole runs above; top: `signoff run signoff/boreray_dpc.toml --only lock,design,bench,coverage,mutants` at commit 934d6e3 |
+| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 93.3% and 80% | as above |
 | DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | no M7 width markers; 316 spacing markers on M4 to M7 and V4 to V6 at the channel crossing and the column channel's north end, in the 292 windows drawn; 159 shorts (open) | whole runs above; top checks |
 | revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run, commit 68bc35b (goal eco_cells_added_or_moved) |
 | sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | PASS | not run whole; the top checks leave slack, electrical, routing, lvs and drc open | whole runs above |
@@ -37,7 +37,7 @@ The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core
 ## Open items
 
 - **Top level.** Setup misses by 39 ps at SS on 9 endpoints, on the scalar-load lanes from the west input registers to the lower banks' req_valid. The top's tree clocks its registers up to 529 ps after the root, while it reaches the banks' clock pins at 226 to 286 ps, so the flat skew is 155 ps against 100 ps. The walker's clock pin sits behind three delay buffers, which met the walker's inputs from the top (84 ps short before) but put the pin at 349.5 ps against its limit of 320 ps. The cause lies in the tree: no layer crosses a bank horizontally, so its branches detour round the banks and the routed tree is about 150 ps later than the tree builder estimated; a tree laid along the strips and channels is the next work. Six pins break the slew limit, the worst at 690 ps. The sign-off's router check finds 1,829 violations (278 shorts), 86% of them where the channel between the bank columns crosses the middle channel and at its north end, and the layout-versus-netlist trace finds 159 shorts and the DRC deck 316 spacing markers in the same places. The M7 straps now keep to the M7 maximum width, and the static drop, hold, the forwarded control clock and the port-register spread pass. The record of the latest checks lists the next steps ([runs/top_walker_clock_checks.rst](runs/top_walker_clock_checks.rst)).
-- **Top's whole run:** not repeated on the present layout; the top's testbench, coverage and mutants at the present commit ran only inside the partitions' whole runs (the same testbench), and its design, equivalence, gate-level and crossing checks last ran at commit d0e9aab.
+- **Top's whole run:** not repeated on the present layout. Its design, bench, coverage and mutant checks passed at commit 934d6e3 in a run of their own, and its layout checks ran on the layout of commit 96c1b1a; its equivalence, gate-level, crossing and levels checks last ran at commit d0e9aab.
 - **Revision B top:** merged again with the present top layout (`make eco-top`), but its whole run was not repeated; its record ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)) describes an earlier layout.
 - **Sign-off tool:** nothing found wrong with the command.
 
