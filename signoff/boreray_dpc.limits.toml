@@ -96,3 +96,8 @@ min = 16.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 2:1 die 534.600 x 267.300 um, channels between partitions at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 142900

@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 3:2 core at 52% utilization, die 139.536 x 93.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 13040

@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: square core at 54% utilization, die 66.420 x 66.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 4415
