@@ -52,14 +52,19 @@ define run_gds
 endef
 
 # check_overflow(level): stop before detailed routing while the last global route of the level leaves
-# gcells over their real tracks (GRT-9012 or GRT-0115); GRT-9010 counts only the adjusted capacity.
-# ROUTE_WITH_OVERFLOW=1 routes all the same, for a first GDS, and says so.
+# gcell edges short of their real tracks. The router's last summary line counts them: GRT-9010 says
+# that all have free tracks, GRT-9012 gives the count of those short of free tracks, and GRT-0115
+# follows a route that gave up. A log without either summary also stops. ROUTE_WITH_OVERFLOW=1 routes
+# all the same, for a first GDS, and says so.
 define check_overflow
-	@last=$$(grep -oE "GRT-(9010|9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -1); \
-	if [ "$$last" = GRT-9012 ] || [ "$$last" = GRT-0115 ]; then \
-	  grep -E "GRT-(9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -2; \
+	@last=$$(grep -E "GRT-(9010|9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -1); \
+	short=$$(printf '%s\n' "$$last" | sed -n -e 's/.*GRT-9010.*all have free tracks.*/0/p' \
+	  -e 's/.*GRT-9012.* \([0-9][0-9]*\) gcell edges short of free tracks.*/\1/p'); \
+	if [ "$$short" != 0 ]; then \
+	  printf '%s\n' "$${last:-grt: no summary of the global route in $(BUILD)/$(1)/logs/grt.log}" | cut -c1-240; \
 	  if [ "$(ROUTE_WITH_OVERFLOW)" = 1 ]; then echo "grt: $(1) still overflows, routed all the same (ROUTE_WITH_OVERFLOW=1)"; \
-	  else echo "grt: $(1) still overflows, so detailed routing does not start"; exit 1; fi; fi
+	  else echo "grt: $(1) still overflows, so detailed routing does not start"; exit 1; fi; \
+	else echo "grt: $(1) leaves no gcell edge short of tracks"; fi
 endef
 
 # check_matches(level,log): a constraint that names nothing leaves a not-found warning in the log
