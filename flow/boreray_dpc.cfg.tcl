@@ -105,3 +105,101 @@ foreach block $block_masters {
 # Repair margins
 set setup_margin 10
 set hold_margin 5
+
+# Clock balance: the top's trunk ends in taps for its own registers and in a buffer at each
+# partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival
+# and the middle of its partition's own insertion at the slow corner, from the partition's timing
+# view. Every group short of the latest is padded before its tap or pin buffer, with delay buffers of
+# about 25 ps while it is far short and a faster buffer for the rest
+set delay_buffer BUFx2_ASAP7_75t_R
+set trim_buffer BUFx4_ASAP7_75t_SL
+
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc view_insertion {master} {
+  set view [open [format [lindex $::block_libs [lsearch $::block_masters $master]] ss]]
+  set text [read $view]
+  close $view
+  foreach type {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $type]
+    if {![regexp $pattern $text -> value($type)]} {
+      error "cts: no $type clock tree path in the view of $master"
+    }
+  }
+  expr {($value(min) + $value(max)) / 2.0}
+}
+
+proc pad_clock {head cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$head getLocation] x y
+  set net [[$head findITerm A] getNet]
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins [$head getName]/A] \
+    -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
+    -net_name clock_delay
+  [[$head findITerm A] getNet] setSigType CLOCK
+}
+
+proc level_clock_balance {estimate} {
+  global delay_buffer trim_buffer block_masters
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clock_tap_} [$inst getName]]} {
+      dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$inst findITerm Y] getNet]] 0 400] 0.0]
+    } elseif {[lsearch $block_masters $master] >= 0} {
+      set head [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      dict set groups [$inst getName] [list $head [list [$inst getName]/clk] [view_insertion $master]]
+    }
+  }
+  set aim ""
+  for {set round 1} {$round <= 12} {incr round} {
+    estimate_parasitics -$estimate
+    set times [dict create]
+    dict for {name group} $groups {
+      lassign $group head pins insertion
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+      }
+      dict set times $name [expr {$total / [llength $pins] + $insertion}]
+    }
+    if {$aim eq ""} {
+      set aim [tcl::mathfunc::max {*}[dict values $times]]
+    }
+    puts "clock: round $round, aim [format %.1f $aim] ps, [join [lmap {name time} [lsort -stride 2 -real -index 1 $times] { format "%s %.1f" $name $time }] {, }]"
+    set padded 0
+    dict for {name time} $times {
+      set short [expr {$aim - $time}]
+      set head [lindex [dict get $groups $name] 0]
+      if {$short >= 32.0} {
+        for {set count 0} {$count < int($short / 32.0)} {incr count} {
+          pad_clock $head $delay_buffer
+        }
+        incr padded
+      } elseif {$short > 7.0} {
+        pad_clock $head $trim_buffer
+        incr padded
+      }
+    }
+    if {!$padded} break
+  }
+}

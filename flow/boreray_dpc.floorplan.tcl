@@ -85,6 +85,18 @@ set channel_middle [expr {$lower_y + $bank_height + $channel / 2.0}]
 place_region fill_port [expr {$bank_right + $channel}] [expr {$channel_middle - 50.0}] \
   [expr {$bank_right + $channel + 50.0}] [expr {$channel_middle + 50.0}] {u_fill_port/*} {*u_stage/in_ready*}
 
+# Keep repair buffers off the lower banks' responses, which then cross both bank rows on M7, the one
+# layer over the banks. Repair buffers on them had to stand in a channel, so both buses ran up the
+# channel between the bank columns to the response stages in the north strip and overflowed its north
+# end and its crossing with the middle channel
+foreach inst [lrange $banks 0 1] {
+  foreach iterm [$inst getITerms] {
+    if {[string match resp_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # Each bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
 # sits in the north strip by the crossbar, and a lower bank's ready flop there missed setup by 144 ps
 # on the wire across both bank rows, with the bank's 133 ps of input setup; beside the pin, the long

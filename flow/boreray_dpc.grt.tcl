@@ -9,3 +9,9 @@ set route_adjustments {
   {M6 0.05}
   {M7 0.05}
 }
+
+# Balance the clock again on the global routes, which are slower than the placement's estimate in the
+# crowded north strip
+proc level_after_global_route {} {
+  level_clock_balance global_routing
+}

@@ -13,6 +13,10 @@ estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the touched nets again
 global_route -start_incremental
+# Level's own step on the global routes
+if {[llength [info procs level_after_global_route]]} {
+  level_after_global_route
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
