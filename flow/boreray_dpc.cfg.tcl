@@ -85,9 +85,11 @@ set power_connects {
   {M6 M7 -cut_pitch {0.34 0.08}}
 }
 
-# Join the partitions' pins to the straps that cross them: the banks' M6 to M7, the walker's M5 to M6
+# Join the partitions' pins to the straps that cross them: the banks' M6 to M7, the walker's M5 to M6.
+# The top's M5 and M6 straps end a halo short of the banks, since at the edge the M5 straps' ends broke
+# the spacing to the wires into the lower banks' pins
 proc level_macro_grids {} {
-  define_pdn_grid -name banks -voltage_domains CORE -macro -cells dpc_bank
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells dpc_bank -halo [lrepeat 4 $::macro_halo]
   add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
   define_pdn_grid -name walker -voltage_domains CORE -macro -cells dpc_walker
   add_pdn_connect -grid walker -layers {M5 M6}
@@ -109,10 +111,12 @@ set hold_margin 5
 # Clock balance: the top's trunk ends in taps for its own registers and in a buffer at each
 # partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival
 # and the middle of its partition's own insertion at the slow corner, from the partition's timing
-# view. Every group short of the latest is padded before its tap or pin buffer, with delay buffers of
-# about 25 ps while it is far short and a faster buffer for the rest
-set delay_buffer BUFx2_ASAP7_75t_R
-set trim_buffer BUFx4_ASAP7_75t_SL
+# view. Every group short of the latest is padded before its tap or pin buffer, by about 22 ps a buffer
+# at the slow corner, until it lies within 15 ps of the latest. The pads are of the
+# tree's own threshold voltage, so that the groups stay together at the fast corner: delay buffers of
+# regular threshold, about 25 ps each at the slow corner, left them up to 70 ps apart there
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_step 22.0
 
 proc clock_sinks {net} {
   set sinks {}
@@ -158,7 +162,7 @@ proc pad_clock {head cell} {
 }
 
 proc level_clock_balance {estimate} {
-  global delay_buffer trim_buffer block_masters
+  global delay_buffer delay_step block_masters
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
@@ -190,15 +194,11 @@ proc level_clock_balance {estimate} {
     dict for {name time} $times {
       set short [expr {$aim - $time}]
       set head [lindex [dict get $groups $name] 0]
-      if {$short >= 32.0} {
-        for {set count 0} {$count < int($short / 32.0)} {incr count} {
-          pad_clock $head $delay_buffer
-        }
-        incr padded
-      } elseif {$short > 7.0} {
-        pad_clock $head $trim_buffer
-        incr padded
+      set count [expr {int($short / $delay_step + 0.3)}]
+      for {set index 0} {$index < $count} {incr index} {
+        pad_clock $head $delay_buffer
       }
+      if {$count} { incr padded }
     }
     if {!$padded} break
   }

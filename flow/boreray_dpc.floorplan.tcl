@@ -85,23 +85,11 @@ set channel_middle [expr {$lower_y + $bank_height + $channel / 2.0}]
 place_region fill_port [expr {$bank_right + $channel}] [expr {$channel_middle - 50.0}] \
   [expr {$bank_right + $channel + 50.0}] [expr {$channel_middle + 50.0}] {u_fill_port/*} {*u_stage/in_ready*}
 
-# Keep repair buffers off the lower banks' responses, which then cross both bank rows on M7, the one
-# layer over the banks. Repair buffers on them had to stand in a channel, so both buses ran up the
-# channel between the bank columns to the response stages in the north strip and overflowed its north
-# end and its crossing with the middle channel
-foreach inst [lrange $banks 0 1] {
-  foreach iterm [$inst getITerms] {
-    if {[string match resp_* [[$iterm getMTerm] getName]] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-    }
-  }
-}
-
-# Each bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
+# Each upper bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
 # sits in the north strip by the crossbar, and a lower bank's ready flop there missed setup by 144 ps
 # on the wire across both bank rows, with the bank's 133 ps of input setup; beside the pin, the long
 # wire lies on the flop's input, whose logic is short
-foreach inst $banks index {0 1 2 3} {
+foreach inst [lrange $banks 2 3] index {2 3} {
   set pin [[$inst findITerm resp_ready] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
@@ -114,6 +102,40 @@ foreach inst $banks index {0 1 2 3} {
   }
   place_region response_ready_$index [expr {$pin_x - 4.0}] $y0 [expr {$pin_x + 4.0}] $y1 \
     [list "u_return_xbar/g_bank\\\[$index\\\].u_stage/in_ready*"]
+}
+
+# Each lower bank's responses cross both bank rows on M7, the one layer over the banks, between a
+# driver in the south strip below the bank's pins and a receiver in the north strip above them, with
+# no repair buffer in between. Repair buffers on these wires had to stand in a channel, so both
+# buses ran up the channel between the bank columns to the response stages in the north strip and
+# overflowed its north end and its crossing with the middle channel. The stage's ready flop stands
+# among the drivers
+set response_buffer BUFx6f_ASAP7_75t_L
+foreach inst [lrange $banks 0 1] index {0 1} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {![string match resp_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [expr {$x / double($dbu)}]
+    set driver [insert_buffer -buffer_cell $response_buffer -net [[$iterm getNet] getName] \
+      -buffer_name [$inst getName]_response_driver -net_name [$inst getName]_response]
+    set driver [$block findInst [get_full_name $driver]]
+    set wire [[$driver findITerm Y] getNet]
+    set receiver [insert_buffer -buffer_cell $response_buffer -net [$wire getName] \
+      -buffer_name [$inst getName]_response_receiver -net_name [$inst getName]_response]
+    set receiver [$block findInst [get_full_name $receiver]]
+    foreach buffer [list $driver $receiver] {
+      $buffer setPlacementStatus UNPLACED
+      $buffer setDoNotTouch 1
+    }
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - 10.0}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + 10.0}]
+  place_region response_drivers_$index $x0 $core_bottom $x1 [expr {$lower_y - 0.5}] \
+    [list "[$inst getName]_response_driver*" "u_return_xbar/g_bank\\\[$index\\\].u_stage/in_ready*"]
+  place_region response_receivers_$index $x0 [expr {$rows_top + 9.0}] $x1 [expr {$core_bottom + $core_height}] \
+    [list "[$inst getName]_response_receiver*"]
 }
 
 # Walker at the west edge, above the clock and control corner, beside the launch and scalar load pins
