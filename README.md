@@ -4,7 +4,9 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status: not signed off.** The bank and the walker are signed off: SIGNOFF PASS for the bank in revision A (commit e17fdd5) and in revision B, the late change made by ECO (commit 68bc35b), and for the walker (commit 5779a1b), each a whole run in both modes on the layouts that the present scripts build. The top is not: its layout of commit 96c1b1a was checked with `signoff run --only` (every layout check, no whole run), and setup, slew, routing, layout against netlist, the flat clock skew and the walker's clock insertion stay open. The RTL is frozen at the tag `rtl-freeze`: from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
+**Status: not signed off.** The bank and the walker are signed off: SIGNOFF PASS for the bank in revision A (commit e17fdd5) and in revision B, the late change made by ECO (commit 68bc35b), and for the walker (commit 5779a1b), each a whole run in both modes on the layouts that the present scripts build. The top is not: its layout of commit 96c1b1a was checked with `signoff run --only` (every layout check, no whole run), and setup, slew, routing, layout against netlist, the flat clock skew and the walker's clock insertion stay open. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
+
+**Release:** not made yet. Release 1.0 will be listed here with its commit when it is made.
 
 ## Targets and results
 
