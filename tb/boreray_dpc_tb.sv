@@ -136,6 +136,7 @@ module boreray_dpc_tb;
   int unsigned grant_ready_percent;
   bit          tag_busy [256];
   int unsigned table_counter;
+  int          tag_tries = 64;
   logic [47:6] recent_tables [$];
   logic [4:0]  recent_counts [$];
   logic [3:0]  recent_vmids [$];
@@ -551,10 +552,11 @@ module boreray_dpc_tb;
     else u_sload1.push(half, vmid);
   endfunction
 
-  // Pick a free launch tag, or 0 when none is free
+  // Pick a free launch tag, or 0 when none is free. The number of tries is a variable, not a constant,
+  // so that Verilator keeps the loop instead of unrolling it into every launch.
   function automatic logic [7:0] free_tag();
     logic [7:0] tag;
-    for (int attempt = 0; attempt < 64; attempt++) begin
+    for (int attempt = 0; attempt < tag_tries; attempt++) begin
       tag = {1'b1, 7'(next_random(TEST_STREAM))};
       if (!tag_busy[tag]) return tag;
     end
@@ -593,7 +595,7 @@ module boreray_dpc_tb;
   // Pick a free launch tag for one preload port, or 0 when none is free
   function automatic logic [7:0] free_tag_on(input int port);
     logic [7:0] tag;
-    for (int attempt = 0; attempt < 64; attempt++) begin
+    for (int attempt = 0; attempt < tag_tries; attempt++) begin
       tag = {1'b1, 6'(next_random(TEST_STREAM)), 1'(port)};
       if (!tag_busy[tag]) return tag;
     end
@@ -2433,21 +2435,29 @@ module boreray_dpc_tb;
     cycles(20);
     note("out of reset");
 
-    case (test)
-      "workload":   run_workload();
-      "random":     run_random();
-      "same_set":   run_same_set();
-      "launch":     run_launch();
-      "mixed":      run_mixed();
-      "errors":     run_errors();
-      "invalidate": run_invalidate();
-      "misses":     run_misses();
-      "resets":     run_resets();
-      "scenarios":  run_scenarios();
-      "replay":     run_replay();
-      "registers":  run_registers();
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
+    // Each test runs in a fork branch, which Verilator builds as a function of its own. From one case
+    // statement every test was inlined into a single function that took over ten minutes to compile.
+    // Keep the fork inside the if: at the top of the block, the split of long functions parted the join
+    // from its fork and the build failed.
+    if (test inside {"workload", "random", "same_set", "launch", "mixed", "errors", "invalidate", "misses", "resets",
+                     "scenarios", "replay", "registers"}) begin
+      fork
+        if (test == "workload") run_workload();
+        if (test == "random") run_random();
+        if (test == "same_set") run_same_set();
+        if (test == "launch") run_launch();
+        if (test == "mixed") run_mixed();
+        if (test == "errors") run_errors();
+        if (test == "invalidate") run_invalidate();
+        if (test == "misses") run_misses();
+        if (test == "resets") run_resets();
+        if (test == "scenarios") run_scenarios();
+        if (test == "replay") run_replay();
+        if (test == "registers") run_registers();
+      join
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
 
     // Close the run: nothing owed, credits back with the L2, no invalidate busy
     drain("end of run");
