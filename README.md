@@ -50,7 +50,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 | command | what it does |
 |---|---|
 | `make` | builds every level to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
-| `make test` | the checks that CI runs, ending with a line `N passed, N failed` (about an hour: the testbench's mutants take most of it) |
+| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (about 12 minutes from an empty build folder, set by the testbench's mutants) |
 | `make eco eco-top` | revision B of the bank by ECO on the routed revision A bank, and the top merged with it |
 | `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks; while the top's global route still overflows, `make` stops before its detailed route unless `ROUTE_WITH_OVERFLOW=1` is given, which the present layout was built with |
 | `make checks` | the project's own checks: scan shift of every chain, known outputs after reset, flat timing, clock insertion and skew, floorplan and scan targets |
