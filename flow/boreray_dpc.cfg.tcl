@@ -118,6 +118,11 @@ set hold_margin 5
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
 
+# Clock a partition later than the rest, in ps. Bank 3 takes the walker's lane from the west column
+# at its north edge, about 350 um away, and its request inputs missed setup by 19 ps at sign-off while
+# its outputs had 32 ps to spare
+set clock_offsets {u_bank3 20.0}
+
 proc clock_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -162,13 +167,18 @@ proc pad_clock {head cell} {
 }
 
 proc level_clock_balance {estimate} {
-  global delay_buffer delay_step block_masters
+  global delay_buffer delay_step block_masters clock_offsets
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^clock_tap_} [$inst getName]]} {
       dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$inst findITerm Y] getNet]] 0 400] 0.0]
+    } elseif {[regexp {^clock_gate_} [$inst getName]]} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set gate [$iterm getInst] }
+      }
+      dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$gate findITerm GCLK] getNet]] 0 400] 0.0]
     } elseif {[lsearch $block_masters $master] >= 0} {
       set head [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
       dict set groups [$inst getName] [list $head [list [$inst getName]/clk] [view_insertion $master]]
@@ -176,7 +186,9 @@ proc level_clock_balance {estimate} {
   }
   set aim ""
   for {set round 1} {$round <= 12} {incr round} {
-    estimate_parasitics -$estimate
+    if {$estimate ne "extracted"} {
+      estimate_parasitics -$estimate
+    }
     set times [dict create]
     dict for {name group} $groups {
       lassign $group head pins insertion
@@ -184,7 +196,8 @@ proc level_clock_balance {estimate} {
       foreach pin $pins {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
       }
-      dict set times $name [expr {$total / [llength $pins] + $insertion}]
+      set offset [expr {[dict exists $clock_offsets $name] ? [dict get $clock_offsets $name] : 0.0}]
+      dict set times $name [expr {$total / [llength $pins] + $insertion - $offset}]
     }
     if {$aim eq ""} {
       set aim [tcl::mathfunc::max {*}[dict values $times]]

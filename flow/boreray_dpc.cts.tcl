@@ -64,8 +64,10 @@ set taps [list \
   [list east east_1 [expr {$east_x + 15.0}] $middle_y] \
   [list north_east east_2 $east_x [expr {$north_y - 15.0}]]]
 
-# Partition clock pins: instance, trunk buffer
+# Partition clock pins: instance, trunk buffer. The control clock's gate hangs on the trunk the same way,
+# so that its registers are balanced with the rest
 set pin_feeds {u_bank0 west_1 u_bank2 west_1 u_bank1 column_1 u_bank3 column_1 u_walker west_0}
+set gate [$block findInst u_clock_div/u_clock_gate/u_cell]
 
 # Sort the clock's loads: partition pins, and registers and clock gates to their nearest tap
 set clock_net [$block findNet clk]
@@ -76,7 +78,7 @@ foreach tap $taps {
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || $inst eq $gate} continue
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -125,6 +127,10 @@ foreach {instance feed} $pin_feeds {
   set inst [clock_buffer $pin_buffer [list $instance/clk] $x $y clock_pin_$instance]
   dict lappend feed_loads $feed "[$inst getName]/A"
 }
+lassign [[$gate findITerm CLK] getAvgXY] found x y
+set inst [clock_buffer $pin_buffer [list [$gate getName]/CLK] [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}] \
+  clock_gate_control]
+dict lappend feed_loads south_1 "[$inst getName]/A"
 foreach node [lreverse $trunk] {
   lassign $node name feed x y
   set loads [dict get $feed_loads $name]
@@ -134,8 +140,7 @@ foreach node [lreverse $trunk] {
   }
 }
 
-# The control clock's gate sits on the south tap; its own net gets a tree too
-set gate [$block findInst u_clock_div/u_clock_gate/u_cell]
+# The control clock's net behind its gate gets a tree too
 lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
 set clock_tree_options [list -clk_nets $clock_nets]
 

@@ -108,20 +108,22 @@ foreach inst [lrange $banks 2 3] index {2 3} {
 # driver in the south strip below the bank's pins and a receiver in the north strip above them, with
 # no repair buffer in between. Repair buffers on these wires had to stand in a channel, so both
 # buses ran up the channel between the bank columns to the response stages in the north strip and
-# overflowed its north end and its crossing with the middle channel. The stage's ready flop stands
-# among the drivers
-set response_buffer BUFx6f_ASAP7_75t_L
+# overflowed its north end and its crossing with the middle channel. Both stand as near the banks as the
+# upper banks' ready flops allow, and strong drivers keep the wire's slew in the limit. The stage's
+# ready flop stands among the drivers
+set response_driver BUFx12f_ASAP7_75t_L
+set response_receiver BUFx6f_ASAP7_75t_L
 foreach inst [lrange $banks 0 1] index {0 1} {
   set xs {}
   foreach iterm [$inst getITerms] {
     if {![string match resp_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
     lappend xs [expr {$x / double($dbu)}]
-    set driver [insert_buffer -buffer_cell $response_buffer -net [[$iterm getNet] getName] \
+    set driver [insert_buffer -buffer_cell $response_driver -net [[$iterm getNet] getName] \
       -buffer_name [$inst getName]_response_driver -net_name [$inst getName]_response]
     set driver [$block findInst [get_full_name $driver]]
     set wire [[$driver findITerm Y] getNet]
-    set receiver [insert_buffer -buffer_cell $response_buffer -net [$wire getName] \
+    set receiver [insert_buffer -buffer_cell $response_receiver -net [$wire getName] \
       -buffer_name [$inst getName]_response_receiver -net_name [$inst getName]_response]
     set receiver [$block findInst [get_full_name $receiver]]
     foreach buffer [list $driver $receiver] {
@@ -132,9 +134,9 @@ foreach inst [lrange $banks 0 1] index {0 1} {
   }
   set x0 [expr {[tcl::mathfunc::min {*}$xs] - 10.0}]
   set x1 [expr {[tcl::mathfunc::max {*}$xs] + 10.0}]
-  place_region response_drivers_$index $x0 $core_bottom $x1 [expr {$lower_y - 0.5}] \
+  place_region response_drivers_$index $x0 [expr {$lower_y - 8.0}] $x1 [expr {$lower_y - 0.5}] \
     [list "[$inst getName]_response_driver*" "u_return_xbar/g_bank\\\[$index\\\].u_stage/in_ready*"]
-  place_region response_receivers_$index $x0 [expr {$rows_top + 9.0}] $x1 [expr {$core_bottom + $core_height}] \
+  place_region response_receivers_$index $x0 [expr {$rows_top + 9.0}] $x1 [expr {$rows_top + 17.0}] \
     [list "[$inst getName]_response_receiver*"]
 }
 

@@ -14,7 +14,7 @@ if {[file exists flow/$level.repair.tcl]} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 09_routed
 set slew_pins [sta::max_slew_violation_count]
-set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || $slew_pins > 0}]
+set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || $slew_pins > 0 || [llength [info procs level_after_route]]}]
 puts "repair: [format %.1f [worst_slack -max]] ps setup, [format %.1f [worst_slack -min]] ps hold, $slew_pins slew pins"
 
 # Note every net's pins and their places, to find the nets that the repair touches
@@ -48,6 +48,10 @@ if {!$needs_repair} {
   # Repair slew and hold on the extracted wires. Setup is left to the stages before routing, because
   # its resizing touched 2,279 nets of the top and their new routes broke more rules than they mended
   global_route -start_incremental
+  # Level's own step on the extracted wires
+  if {[llength [info procs level_after_route]]} {
+    level_after_route
+  }
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $repair_hold_margin
   detailed_placement

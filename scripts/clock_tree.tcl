@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 # Targets in ps
 set inside_limit 260.0
-set to_partition_limit 320.0
 set total_limit 595.0
 set control_limit 714.0
 set skew_limit 100.0
@@ -51,10 +50,10 @@ if {[dict size $core_arrivals] == 0 || [dict size $control_arrivals] == 0} {
   exit 2
 }
 
-# Judge each partition pin and the tree inside it
+# Judge each partition pin against its budget, the whole insertion less the partition's own latest
+# insertion, and the tree inside it
 foreach {instance level} $partitions {
   set entry [arrival [get_pins $instance/clk]]
-  judge "clk to $instance/clk" $entry $to_partition_limit
   set inside {}
   dict for {name time} $core_arrivals {
     if {[string match $instance/* $name]} {
@@ -66,7 +65,9 @@ foreach {instance level} $partitions {
     incr failures
     continue
   }
-  judge "inside $instance, latest of [llength $inside]" [tcl::mathfunc::max {*}$inside] $inside_limit
+  set latest [tcl::mathfunc::max {*}$inside]
+  judge "clk to $instance/clk, budget $total_limit - [format %.1f $latest]" $entry [expr {$total_limit - $latest}]
+  judge "inside $instance, latest of [llength $inside]" $latest $inside_limit
 }
 
 # Judge the whole insertion and the flat skew
