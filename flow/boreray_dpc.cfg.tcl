@@ -112,16 +112,16 @@ set hold_margin 5
 # partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival
 # and the middle of its partition's own insertion at the slow corner, from the partition's timing
 # view. Every group short of the latest is padded before its tap or pin buffer, by about 22 ps a buffer
-# at the slow corner, until it lies within 15 ps of the latest. The pads are of the
+# at the slow corner, until it lies within 11 ps of the latest. The pads are of the
 # tree's own threshold voltage, so that the groups stay together at the fast corner: delay buffers of
 # regular threshold, about 25 ps each at the slow corner, left them up to 70 ps apart there
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
 
-# Clock a partition later than the rest, in ps. Bank 3 takes the walker's lane from the west column
-# at its north edge, about 350 um away, and its request inputs missed setup by 19 ps at sign-off while
-# its outputs had 32 ps to spare
-set clock_offsets {u_bank3 20.0}
+# Clock a partition later than the rest, in ps. The walker takes its launch grant ready input with
+# 276 ps of setup inside it, and the input missed by 4 ps at sign-off while the walker's launch
+# request ready output had 13 ps to spare
+set clock_offsets {u_walker 10.0}
 
 proc clock_sinks {net} {
   set sinks {}
@@ -207,7 +207,7 @@ proc level_clock_balance {estimate} {
     dict for {name time} $times {
       set short [expr {$aim - $time}]
       set head [lindex [dict get $groups $name] 0]
-      set count [expr {int($short / $delay_step + 0.3)}]
+      set count [expr {round($short / $delay_step)}]
       for {set index 0} {$index < $count} {incr index} {
         pad_clock $head $delay_buffer
       }

@@ -1,8 +1,10 @@
 # Clock insertion and skew across the hierarchy
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Targets in ps
+# Targets in ps. A partition's clock pin may be reached as late as the whole insertion less the latest
+# insertion inside that partition on its own layout (flat check of commit 96c1b1a)
 set inside_limit 260.0
+set partition_insertion {dpc_bank 194.0 dpc_walker 143.0}
 set total_limit 595.0
 set control_limit 714.0
 set skew_limit 100.0
@@ -50,8 +52,7 @@ if {[dict size $core_arrivals] == 0 || [dict size $control_arrivals] == 0} {
   exit 2
 }
 
-# Judge each partition pin against its budget, the whole insertion less the partition's own latest
-# insertion, and the tree inside it
+# Judge each partition pin against its budget and the tree inside it
 foreach {instance level} $partitions {
   set entry [arrival [get_pins $instance/clk]]
   set inside {}
@@ -65,9 +66,8 @@ foreach {instance level} $partitions {
     incr failures
     continue
   }
-  set latest [tcl::mathfunc::max {*}$inside]
-  judge "clk to $instance/clk, budget $total_limit - [format %.1f $latest]" $entry [expr {$total_limit - $latest}]
-  judge "inside $instance, latest of [llength $inside]" $latest $inside_limit
+  judge "clk to $instance/clk" $entry [expr {$total_limit - [dict get $partition_insertion $level]}]
+  judge "inside $instance, latest of [llength $inside]" [tcl::mathfunc::max {*}$inside] $inside_limit
 }
 
 # Judge the whole insertion and the flat skew
