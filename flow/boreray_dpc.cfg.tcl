@@ -112,11 +112,16 @@ set hold_margin 5
 # partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival
 # and the middle of its partition's own insertion at the slow corner, from the partition's timing
 # view. Every group short of the latest is padded before its tap or pin buffer, by about 22 ps a buffer
-# at the slow corner, until it lies within 15 ps of the latest. The pads are of the
+# at the slow corner, until it lies within 11 ps of the latest. The pads are of the
 # tree's own threshold voltage, so that the groups stay together at the fast corner: delay buffers of
 # regular threshold, about 25 ps each at the slow corner, left them up to 70 ps apart there
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
+
+# Clock a partition later than the rest, in ps. The walker takes its launch grant ready input with
+# 276 ps of setup inside it, and the input missed by 4 ps at sign-off while the walker's launch
+# request ready output had 13 ps to spare
+set clock_offsets {u_walker 10.0}
 
 proc clock_sinks {net} {
   set sinks {}
@@ -162,13 +167,18 @@ proc pad_clock {head cell} {
 }
 
 proc level_clock_balance {estimate} {
-  global delay_buffer delay_step block_masters
+  global delay_buffer delay_step block_masters clock_offsets
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^clock_tap_} [$inst getName]]} {
       dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$inst findITerm Y] getNet]] 0 400] 0.0]
+    } elseif {[regexp {^clock_gate_} [$inst getName]]} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set gate [$iterm getInst] }
+      }
+      dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$gate findITerm GCLK] getNet]] 0 400] 0.0]
     } elseif {[lsearch $block_masters $master] >= 0} {
       set head [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
       dict set groups [$inst getName] [list $head [list [$inst getName]/clk] [view_insertion $master]]
@@ -176,7 +186,9 @@ proc level_clock_balance {estimate} {
   }
   set aim ""
   for {set round 1} {$round <= 12} {incr round} {
-    estimate_parasitics -$estimate
+    if {$estimate ne "extracted"} {
+      estimate_parasitics -$estimate
+    }
     set times [dict create]
     dict for {name group} $groups {
       lassign $group head pins insertion
@@ -184,7 +196,8 @@ proc level_clock_balance {estimate} {
       foreach pin $pins {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
       }
-      dict set times $name [expr {$total / [llength $pins] + $insertion}]
+      set offset [expr {[dict exists $clock_offsets $name] ? [dict get $clock_offsets $name] : 0.0}]
+      dict set times $name [expr {$total / [llength $pins] + $insertion - $offset}]
     }
     if {$aim eq ""} {
       set aim [tcl::mathfunc::max {*}[dict values $times]]
@@ -194,7 +207,7 @@ proc level_clock_balance {estimate} {
     dict for {name time} $times {
       set short [expr {$aim - $time}]
       set head [lindex [dict get $groups $name] 0]
-      set count [expr {int($short / $delay_step + 0.3)}]
+      set count [expr {round($short / $delay_step)}]
       for {set index 0} {$index < $count} {incr index} {
         pad_clock $head $delay_buffer
       }

@@ -1,9 +1,10 @@
 # Clock insertion and skew across the hierarchy
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Targets in ps
+# Targets in ps. A partition's clock pin may be reached as late as the whole insertion less the latest
+# insertion inside that partition on its own layout (flat check of commit 96c1b1a)
 set inside_limit 260.0
-set to_partition_limit 320.0
+set partition_insertion {dpc_bank 194.0 dpc_walker 143.0}
 set total_limit 595.0
 set control_limit 714.0
 set skew_limit 100.0
@@ -51,10 +52,9 @@ if {[dict size $core_arrivals] == 0 || [dict size $control_arrivals] == 0} {
   exit 2
 }
 
-# Judge each partition pin and the tree inside it
+# Judge each partition pin against its budget and the tree inside it
 foreach {instance level} $partitions {
   set entry [arrival [get_pins $instance/clk]]
-  judge "clk to $instance/clk" $entry $to_partition_limit
   set inside {}
   dict for {name time} $core_arrivals {
     if {[string match $instance/* $name]} {
@@ -66,6 +66,7 @@ foreach {instance level} $partitions {
     incr failures
     continue
   }
+  judge "clk to $instance/clk" $entry [expr {$total_limit - [dict get $partition_insertion $level]}]
   judge "inside $instance, latest of [llength $inside]" [tcl::mathfunc::max {*}$inside] $inside_limit
 }
 
