@@ -59,7 +59,7 @@ endef
 define check_overflow
 	@last=$$(grep -E "GRT-(9010|9012|0115)" $(BUILD)/$(1)/logs/grt.log | tail -1); \
 	short=$$(printf '%s\n' "$$last" | sed -n -e 's/.*GRT-9010.*all have free tracks.*/0/p' \
-	  -e 's/.*GRT-9012.* \([0-9][0-9]*\) gcell edges short of free tracks.*/\1/p'); \
+	  -e 's/.*GRT-9012.* \([0-9][0-9]*\) gcell edges\{0,1\} short of free tracks.*/\1/p'); \
 	if [ "$$short" != 0 ]; then \
 	  printf '%s\n' "$${last:-grt: no summary of the global route in $(BUILD)/$(1)/logs/grt.log}" | cut -c1-240; \
 	  if [ "$(ROUTE_WITH_OVERFLOW)" = 1 ]; then echo "grt: $(1) still overflows, routed all the same (ROUTE_WITH_OVERFLOW=1)"; \
