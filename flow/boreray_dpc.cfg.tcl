@@ -120,8 +120,9 @@ set delay_step 22.0
 
 # Clock a partition later than the rest, in ps. The walker takes its launch grant ready input with
 # 276 ps of setup inside it, and the input missed by 4 ps at sign-off while the walker's launch
-# request ready output had 13 ps to spare
-set clock_offsets {u_walker 10.0}
+# request ready output had 13 ps to spare. Bank 3 takes the request lanes from the west column at its
+# north edge, about 350 um away; its inputs missed by 45 ps at sign-off with 25 ps left on its outputs
+set clock_offsets {u_walker 10.0 u_bank3 20.0}
 
 proc clock_sinks {net} {
   set sinks {}
@@ -173,12 +174,12 @@ proc level_clock_balance {estimate} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^clock_tap_} [$inst getName]]} {
-      dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$inst findITerm Y] getNet]] 0 400] 0.0]
+      dict set groups [$inst getName] [list $inst [clock_sinks [[$inst findITerm Y] getNet]] 0.0]
     } elseif {[regexp {^clock_gate_} [$inst getName]]} {
       foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} { set gate [$iterm getInst] }
       }
-      dict set groups [$inst getName] [list $inst [lrange [clock_sinks [[$gate findITerm GCLK] getNet]] 0 400] 0.0]
+      dict set groups [$inst getName] [list $inst [clock_sinks [[$gate findITerm GCLK] getNet]] 0.0]
     } elseif {[lsearch $block_masters $master] >= 0} {
       set head [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
       dict set groups [$inst getName] [list $head [list [$inst getName]/clk] [view_insertion $master]]

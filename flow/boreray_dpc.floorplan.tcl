@@ -85,11 +85,11 @@ set channel_middle [expr {$lower_y + $bank_height + $channel / 2.0}]
 place_region fill_port [expr {$bank_right + $channel}] [expr {$channel_middle - 50.0}] \
   [expr {$bank_right + $channel + 50.0}] [expr {$channel_middle + 50.0}] {u_fill_port/*} {*u_stage/in_ready*}
 
-# Each upper bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
+# Each bank's response stage keeps its ready flop beside the bank's resp_ready pin. The stage itself
 # sits in the north strip by the crossbar, and a lower bank's ready flop there missed setup by 144 ps
 # on the wire across both bank rows, with the bank's 133 ps of input setup; beside the pin, the long
 # wire lies on the flop's input, whose logic is short
-foreach inst [lrange $banks 2 3] index {2 3} {
+foreach inst $banks index {0 1 2 3} {
   set pin [[$inst findITerm resp_ready] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
@@ -105,20 +105,17 @@ foreach inst [lrange $banks 2 3] index {2 3} {
 }
 
 # Each lower bank's responses cross both bank rows on M7, the one layer over the banks, between a
-# driver in the south strip below the bank's pins and a receiver in the north strip above them, with
-# no repair buffer in between. Repair buffers on these wires had to stand in a channel, so both
+# driver in the south strip below the bank and a receiver in the north strip above the upper bank,
+# with no repair buffer in between. Repair buffers on these wires had to stand in a channel, so both
 # buses ran up the channel between the bank columns to the response stages in the north strip and
-# overflowed its north end and its crossing with the middle channel. Both stand as near the banks as the
-# upper banks' ready flops allow, and strong drivers keep the wire's slew in the limit. The stage's
-# ready flop stands among the drivers
+# overflowed its north end and its crossing with the middle channel
 set response_driver BUFx12f_ASAP7_75t_L
 set response_receiver BUFx6f_ASAP7_75t_L
-foreach inst [lrange $banks 0 1] index {0 1} {
-  set xs {}
+set response_wires {}
+foreach inst [lrange $banks 0 1] {
   foreach iterm [$inst getITerms] {
     if {![string match resp_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
-    lappend xs [expr {$x / double($dbu)}]
     set driver [insert_buffer -buffer_cell $response_driver -net [[$iterm getNet] getName] \
       -buffer_name [$inst getName]_response_driver -net_name [$inst getName]_response]
     set driver [$block findInst [get_full_name $driver]]
@@ -130,14 +127,65 @@ foreach inst [lrange $banks 0 1] index {0 1} {
       $buffer setPlacementStatus UNPLACED
       $buffer setDoNotTouch 1
     }
-    [[$driver findITerm Y] getNet] setDoNotTouch 1
+    $wire setDoNotTouch 1
+    lappend response_wires [list $inst [expr {$x / double($dbu)}] $driver $receiver]
   }
-  set x0 [expr {[tcl::mathfunc::min {*}$xs] - 10.0}]
-  set x1 [expr {[tcl::mathfunc::max {*}$xs] + 10.0}]
-  place_region response_drivers_$index $x0 [expr {$lower_y - 8.0}] $x1 [expr {$lower_y - 0.5}] \
-    [list "[$inst getName]_response_driver*" "u_return_xbar/g_bank\\\[$index\\\].u_stage/in_ready*"]
-  place_region response_receivers_$index $x0 [expr {$rows_top + 9.0}] $x1 [expr {$rows_top + 17.0}] \
-    [list "[$inst getName]_response_receiver*"]
+}
+
+# Spread each bus over its bank's width once the taps stand: the drivers in rows 8 to 16 um below the
+# lower bank and the receivers in rows 9 to 17 um above the upper bank, bit by bit in the order of the
+# pins, fixed. Packed side by side over the 40 um of the pins, the wires' coupling took the slew at the
+# receivers to 399 ps at sign-off against the limit of 320 ps. The rows right below the lower bank stay
+# free for the repeaters of its fill and request pins
+proc level_after_taps {} {
+  global response_wires block dbu lower_y rows_top site_width row_height macro_halo
+  set bands [list driver [list [expr {$lower_y - 16.0}] [expr {$lower_y - 8.0}]] \
+    receiver [list [expr {$rows_top + 9.0}] [expr {$rows_top + 17.0}]]]
+  foreach {role band} $bands {
+    lassign $band band_y0 band_y1
+    set rows {}
+    foreach row [$block getRows] {
+      set row_y [expr {[[$row getBBox] yMin] / double($dbu)}]
+      if {$row_y >= $band_y0 && $row_y + $row_height <= $band_y1} {
+        lappend rows [list $row_y [$row getOrient]]
+      }
+    }
+    set rows [lsort -unique -real -index 0 $rows]
+    if {[llength $rows] < 4} { error "floorplan: [llength $rows] rows for the response ${role}s" }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+      set box [$inst getBBox]
+      dict lappend taken [format %.3f [expr {[$box yMin] / double($dbu)}]] \
+        [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+    foreach bank [lsort -unique [lmap wire $response_wires { lindex $wire 0 }]] {
+      set wires [lsort -real -index 1 [lsearch -all -inline -index 0 $response_wires $bank]]
+      set box [$bank getBBox]
+      set x0 [expr {[$box xMin] / double($dbu) + 3.0}]
+      set pitch [expr {([$box xMax] - [$box xMin]) / double($dbu) - 6.0}]
+      set pitch [expr {$pitch / ([llength $wires] - 1)}]
+      set index 0
+      foreach wire $wires {
+        set cell [lindex $wire [expr {$role eq "driver" ? 2 : 3}]]
+        set width [expr {[[$cell getMaster] getWidth] / double($dbu)}]
+        lassign [lindex $rows [expr {$index % [llength $rows]}]] row_y orientation
+        set key [format %.3f $row_y]
+        set x [snap [expr {$x0 + $index * $pitch - $width / 2.0}] $site_width]
+        set spans [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
+        foreach span [lsort -real -index 0 $spans] {
+          lassign $span span_x0 span_x1
+          if {$x < $span_x1 && $x + $width > $span_x0} { set x [snap $span_x1 $site_width] }
+        }
+        dict lappend taken $key [list $x [expr {$x + $width}]]
+        $cell setOrient $orientation
+        $cell setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+        $cell setPlacementStatus FIRM
+        incr index
+      }
+    }
+  }
+  puts "floorplan: [llength $response_wires] response drivers and receivers spread over the lower banks' widths"
 }
 
 # Walker at the west edge, above the clock and control corner, beside the launch and scalar load pins

@@ -114,6 +114,11 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Cells that a level places by hand between the taps
+if {[llength [info procs level_after_taps]]} {
+  level_after_taps
+}
+
 # Check macros and pins before the grid
 set unplaced 0
 foreach inst [$block getInsts] {
