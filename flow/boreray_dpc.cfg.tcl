@@ -119,10 +119,10 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
 
 # Clock a partition later than the rest, in ps. The walker takes its launch grant ready input with
-# 276 ps of setup inside it, and the input missed by 4 ps at sign-off while the walker's launch
-# request ready output had 13 ps to spare. Bank 3 takes the request lanes from the west column at its
+# 276 ps of setup inside it, and the input missed by 19 ps in flat timing while the walker's outputs
+# had 16 ps to spare. Bank 3 takes the request lanes from the west column at its
 # north edge, about 350 um away; its inputs missed by 45 ps at sign-off with 25 ps left on its outputs
-set clock_offsets {u_walker 10.0 u_bank3 20.0}
+set clock_offsets {u_walker 20.0 u_bank3 20.0}
 
 proc clock_sinks {net} {
   set sinks {}

@@ -7,6 +7,43 @@ set repair_route_iterations 20
 
 # Balance the clock a third time on the routed wires, whose trunks came out 18 to 46 ps faster than on
 # the global routes, the longest the most
+# Then size up the buffers and inverters of the paths within 15 ps of missing setup on the routed wires,
+# one drive step each, as an ECO that adds no cell. Sign-off read a path from the fill port into
+# bank 2 9 ps short where this timing read it met, hence the margin, and the repair's own sizing took
+# no step for misses of 5 to 20 ps at any price of area
+set drive_steps {
+  BUF {x2 x3 x4f x6f x8 x12f}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11}
+}
+proc upsize_late_paths {margin} {
+  global drive_steps
+  set block [ord::get_db_block]
+  set sized [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set name [get_full_name [get_property $pin instance]]
+      if {[dict exists $sized $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      if {![regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> kind drive vt]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set steps [dict get $drive_steps $kind]
+      set step [lsearch $steps $drive]
+      if {$step < 0 || $step == [llength $steps] - 1} continue
+      set bigger ${kind}[lindex $steps [expr {$step + 1}]]_ASAP7_75t_$vt
+      if {[[ord::get_db] findMaster $bigger] eq "NULL"} continue
+      replace_cell [get_cells $name] $bigger
+      $inst setPlacementStatus PLACED
+      dict set sized $name $bigger
+    }
+  }
+  puts "repair: [dict size $sized] buffers and inverters one step larger on paths within $margin ps of missing setup"
+}
+
 proc level_after_route {} {
   level_clock_balance extracted
+  upsize_late_paths 15.0
 }
