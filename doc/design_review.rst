@@ -268,3 +268,83 @@ These rows record the top's RTL changes that the top's layout timing called for 
      - The request lanes left the west input registers through the two-entry buffer's read multiplexer and reached the far banks 128 ps late at SS.
      - Each input register is an output register with a skid entry, so that a lane leaves from flops. Capacity and ready are unchanged.
      - bench runs test=workload and test=random; top layout timing
+
+The top's clock trunk and response wires
+----------------------------------------
+
+These rows review the top's floorplan and clock as changed after the freeze: the hand-built clock trunk with its taps and pads, the lower banks' response wires over both bank rows, and the clock check's pin budgets. The review worked concrete cases through the scripts, the layout of commit 110db46 and its sign-off check, and each row gives what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 44
+     - high
+     - The lower banks' response receivers stood at 320 to 399 ps of input slew at SS and 380 ps at FF, where the drivers had been made stronger. The 210 um M7 wires ran side by side over the 40 um of the pins, and the flow's own extraction saw no pin over the limit.
+     - Drivers and receivers are spread bit by bit over the bank's width. A repeater in the middle channel and a wider M7 rule were tried first and made the route or the slew worse.
+     - sign-off electrical, whole run of the top at commit 39ce5f5
+   * - 45
+     - high
+     - The walker's launch grant ready input missed setup by 4.3 ps at sign-off, because a group short of its aim by less than 15 ps got no pad.
+     - Each group is padded to the nearest pad, and the walker is aimed 20 ps late. Flat timing still misses by 8 ps on the walker's launch request ready output, which shares the walker's clock with that input and whose port buffer stands beyond the walker's corner. This stays open.
+     - sign-off slack, whole run at commit 39ce5f5; flat timing (open)
+   * - 46
+     - high
+     - The clock check judged each partition pin against 595 ps less the latest insertion that it measured in the same flat run, which can fail only where the total check fails too, while the specification still gave 320 ps.
+     - Each pin is judged against 595 ps less the partition's latest insertion on its own layout (bank 194 ps, walker 143 ps), and the specification and floorplan document give that rule. A check case with a pin late and a short tree inside, failing on the pin line alone, is not written yet.
+     - make check-clock on the layout of commit 39ce5f5; make check-cases
+   * - 47
+     - medium
+     - The balance only adds pads, sets its aim from the latest group of each step, and ends without a figure or a limit on the spread that it leaves.
+     - Not changed. The flat clock check measures the spread that sign-off's parasitics give (89.8 ps against 100 ps).
+     - make check-clock
+   * - 48
+     - medium
+     - The pads are set at SS, and the clock check runs at SS only. The groups lay within 10 ps at SS and 26 ps at FF in the layout of commit 110db46.
+     - The pads are SLVT like the tree. The check at FF is not added. Hold is met at FF in both modes in flat timing (+8 ps) and at sign-off.
+     - flat timing at FF; sign-off hold at FF
+   * - 49
+     - medium
+     - Bank 3 was aimed 20 ps late for a miss on its request inputs that a later layout no longer had.
+     - Re-derived on the layout with spread response drivers, where bank 3's inputs missed by 45 ps with 25 ps left on its outputs, and kept at 20 ps.
+     - sign-off slack, whole run at commit 39ce5f5
+   * - 50
+     - medium
+     - A tap's arrival was the mean of its first 401 clock pins in the database's order, so unrelated edits could move its pads.
+     - Every clock pin of the tap counts.
+     - build of commit 39ce5f5
+   * - 51
+     - medium
+     - The top is balanced against revision A's bank views, and no check covered it with revision B's banks.
+     - Flat timing and the clock check ran with the revision B bank's sign-off netlist and parasitics: the clock check passes (skew 89.9 ps), and flat setup misses by 12.6 ps on the same walker output as row 45.
+     - make check-flat check-clock with the revision B bank
+   * - 52
+     - medium
+     - The documents gave the old clock figures, the control gate on the core tree and the responses through the channel between the bank columns.
+     - The floorplan document, the specification and the integration notes give the trunk, the pads, the pin budgets and the response wires.
+     - this review
+   * - 53
+     - low
+     - The top's repair stage now always routes again after its clock pads, and no overflow check reads its incremental global route.
+     - Not changed. The repair stage's detailed route ends with no violation in the layout of commit 39ce5f5.
+     - router check at sign-off
+   * - 54
+     - low
+     - A lower bank's ``resp_valid`` reaches the stage's ready flop by way of the north strip and back, across both bank rows twice in one cycle.
+     - Not changed, since it meets setup. It is the first path to watch when the response wires change.
+     - sign-off slack
+   * - 55
+     - low
+     - Several faults of the clock and floorplan scripts (a tap without registers, a group without sinks) stop the flow with a bare Tcl error.
+     - Not changed. The flow stops, which is safe.
+     - none
+   * - 56
+     - low
+     - The overflow check would have taken the router's singular summary ("1 gcell edge short") as unreadable.
+     - The pattern takes the singular too.
+     - the check on a stored log with the singular summary

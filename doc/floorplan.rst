@@ -147,7 +147,8 @@ half, the lower bank row, a channel for the lower fill half, the upper bank
 row and the north strip of 40 um. The north strip holds the return crossbar
 and the preload registers, the upper row's request lanes and upper fill half,
 and the responses of all four banks on their way to the crossbar (four times
-286 wires, of which at most about 600 pass any one point). The height is the
+286 wires, of which at most about 600 pass any one point). The lower banks'
+responses come up over both bank rows on M7 (see below). The height is the
 sum plus a 2.16 um core margin at each edge, and the width is twice the
 height. From west to east, the walker column, a channel,
 two bank columns with a channel between them and a channel after them leave
@@ -202,6 +203,60 @@ control registers.
 Each partition is moved by less than one track so that its M4 and M5 pins
 sit on the top's tracks in either orientation.
 
+Responses of the lower banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lower bank's 285 response outputs are driven by buffers of their own
+(BUFx12f) in rows 8 to 16 um below the bank and received by buffers (BUFx6f)
+in rows 9 to 17 um above the upper bank. Both sets are spread bit by bit over
+the bank's width, in the order of the pins, and fixed before global
+placement. The wire between a driver and its receiver is kept from repair,
+so the router takes it straight up over both bank rows on M7, the only layer
+that crosses a bank, for about 210 um. The response stage's ready flop keeps
+its place beside the bank's ``resp_ready`` pin.
+
+In the earlier layouts both buses ran up the channel between the bank
+columns. The wires themselves could have gone over the banks, but repair put
+repeaters on them, and a repeater has to stand in a row, so the route went
+where the rows are. The channel's north end and its crossing with the middle
+channel then overflowed (27 gcell edges short of tracks), and most of the
+router's violations lay there. With the drivers and receivers packed over
+the 40 um of the pins, the coupling between the parallel M7 wires took the
+slew at the receivers to 399 ps at sign-off, against 320 ps. A repeater in
+the middle channel and a wider M7 rule were both tried and both overflowed
+or slowed the wires (record of the top's clock trunk and response wires).
+The rows right below a lower bank stay free for the repeaters of its fill
+and request pins.
+
+Routing
+~~~~~~~
+
+The table gives, for each strip and channel, the wires of the global route
+that cross its busiest cut, against the tracks of its own routing direction
+across that cut after the router's reserve (0.20 on M2, 0.10 on M3, 0.05
+above). Power straps are not taken off, so the share is a lower bound.
+
+=================  =======  ====================  ====================
+Strip or channel   Width    Layout of commit      Layout of commit
+                   (um)     96c1b1a               39ce5f5
+=================  =======  ====================  ====================
+South strip        24.0     827 of 1,364 (61%)    721 of 1,364 (53%)
+Middle channel     11.9     594 of 678 (88%)      535 of 678 (79%)
+North strip        40.2     1,416 of 2,284 (62%)  1,505 of 2,284 (66%)
+Walker channel     11.9     590 of 708 (83%)      599 of 708 (85%)
+Column channel     11.9     678 of 708 (96%)      610 of 708 (86%)
+East channel       11.9     438 of 708 (62%)      537 of 708 (76%)
+=================  =======  ====================  ====================
+
+A wire counts when its route guide crosses the cut anywhere in the span, so
+guides along a bank's edge count in the channel beside it. In the layout of
+commit 39ce5f5 the busiest cut of the column channel lies at the lower row's
+top edge, where the spread response wires pass its edge gcells on M7. The
+global route of that layout leaves no gcell edge short of free tracks, and
+the detailed route ends with no violation. The flow
+stops before detailed routing while the global route leaves any gcell edge
+short of free tracks.
+
 Pins
 ~~~~
 
@@ -233,9 +288,10 @@ Level  Straps                                                       Pins
 ====== ============================================================ ====
 Bank   M1 and M2 rails, M5 every 5.4 um, M6 every 5.4 um            M6
 Walker M1 and M2 rails, M5 every 2.7 um                             M5
-Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas and M7
-       over the walker, an M6 pair through the walker's centre line,
-       M7 pairs (0.544 um) every 5.4 um through the banks' centres
+Top    M1 and M2 rails, M5 and M6 every 5.4 um in its own areas     M7
+       and over the walker, ending a halo short of the banks, an M6
+       pair through the walker's centre line, M7 pairs (0.544 um)
+       every 5.4 um through the banks' centres
 ====== ============================================================ ====
 
 The macros' supply pins are M4 lines, which join the M5 straps above them.
@@ -270,35 +326,87 @@ and 0.57% on VSS at the top (checks on the layout of commit 96c1b1a).
 Clock
 -----
 
-The core clock enters at the southwest corner. Its insertion delay is split
-into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any
-partition clock pin, against 595 ps in all. The control clock comes from a
-clock gate that passes every second pulse; the gate sits on the core tree
-like any clock gate, and the control registers must arrive within 714 ps. The limit on skew is 100 ps across the partitions. The top's tree
-takes each partition's clock pin as a sink with the partition's own latency,
-which its timing view carries.
+The core clock enters at the southwest corner. At the top it runs on a trunk
+of BUFx12 buffers (SLVT) laid along the strips and channels: east along the
+south strip and up the east strip, up the walker channel and east along the
+north strip, and up the channel between the bank columns. The trunk ends in
+eight taps, each at a group of the top's registers, and the tree builder
+builds a tree below each tap only, so that every wire of those trees stays in
+one strip or column. Each partition's clock pin and the control clock's gate
+hang on the trunk through a BUFx4 of their own.
 
-==========================================  =========================
-Clock figure (slow corner, midway)          Current build
-==========================================  =========================
-Bank insertion (its slow timing view)       187 to 217 ps
-Walker insertion (its slow timing view)     140 to 171 ps
-``clk`` to the bank clock pins              180 to 190 ps
-``clk`` to the walker clock pin             222 ps
-Mean arrival at the top's registers         367 ps (latest 546 ps in the landed top)
-==========================================  =========================
+No layer crosses a bank horizontally. A tree that the tree builder laid over
+the whole die detoured round the banks once routed, and the top's registers
+were then clocked about 150 ps later than the builder had estimated, 100 ps
+after the banks' registers.
 
-The bank registers thus see about 385 ps and the walker's about 377 ps,
-within 20 ps of the top's own registers.
+=============  ==============================  ==================
+Tap            Place                           Clock pins (commit
+                                               39ce5f5)
+=============  ==============================  ==================
+south          south strip, between the        344
+               walker and column channels
+west_low       west column, lower row          174
+west_high      west column, upper row          104
+north_west     north strip, west end           137
+north_a        north strip, west half          2,035
+north_b        north strip, east half          1,670
+east           east strip, at the fill port    1,413
+north_east     east strip, north end           144
+=============  ==============================  ==================
 
-Every level's tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12) and is
-bounded to 60 ps of skew. At the top these three buffers are the only SLVT
-cells that repair may add, because repair otherwise put over a third of the
-top's cells into SLVT, against the limit of 32% at every level. The memories' clock pins are taken off the clock before the tree is
-built, because the tree builder would balance them on a macro tree of their
-own, early against the flops. Each is then driven through a buffer of its
-own beside the pin, from the input of the nearest register leaf buffer, so
-that it sees about the latency of the flops around it.
+Every group, that is each tap, each partition pin and the control clock's
+gate, is padded before its tap or pin buffer with BUFx4 (SLVT, about 22 ps
+each at SS) until it lies within 11 ps of the latest group. A tap counts with
+the mean arrival of its registers and the gate with that of the control
+registers. A partition pin counts with its arrival plus the middle of the
+partition's own insertion in its slow timing view (bank 135 to 187 ps,
+walker 102 to 140 ps). The walker and bank 3 are aimed 20 ps later than the
+rest, because their inputs from the top are the late ones (launch grant
+ready into the walker, the request lanes into bank 3's north edge) and their
+outputs have the slack. The pads are SLVT like the tree, so that the groups
+stay together at the fast corner; with regular-threshold pads they lay up to
+70 ps apart there.
+
+The balance runs three times: after the tree on the placement's estimate, on
+the global routes, and on the extracted wires of the routed layout. Each step
+moved the groups by 20 to 90 ps against the one before. The pads only add
+delay, so the latest group of each step sets the aim.
+
+The specification split the insertion into 320 ps to a partition pin and 260
+ps inside a partition, against 595 ps in all. That was a plan made before the
+partitions existed. With their trees fixed, a pin may be reached as late as
+595 ps less the latest insertion inside that partition on its own layout: 595
+less 194 ps, or 401 ps, for a bank pin and 595 less 143 ps, or 452 ps, for the
+walker's pin (flat check of commit 96c1b1a). ``make check-clock`` measures
+each pin against that budget and every register against 260 ps inside its
+partition, 595 ps in all, 714 ps through the divider and 100 ps of flat skew.
+
+==========================================  ==================
+Clock figure (flat check, SS, midway)       Layout of commit
+                                            39ce5f5
+==========================================  ==================
+``clk`` to the bank clock pins              335.9 to 361.4 ps
+``clk`` to the walker clock pin             400.6 ps
+Latest insertion inside a bank              193.7 to 203.3 ps
+Latest insertion inside the walker          142.5 ps
+Latest core register                        563.0 ps
+Latest control register                     478.2 ps
+Flat skew of the core clock                 89.8 ps
+==========================================  ==================
+
+The check runs at SS only. The memories' clock pins inside the partitions
+arrive from 516.5 to 563.0 ps.
+
+Every level's tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12). At the top
+these and the pads are the only SLVT cells that repair may add, because
+repair otherwise put over a third of the top's cells into SLVT, against the
+limit of 32% at every level. The memories' clock pins inside a partition are
+taken off the clock before its tree is built, because the tree builder would
+balance them on a macro tree of their own, early against the flops. Each is
+then driven through a buffer of its own beside the pin, from the input of the
+nearest register leaf buffer, so that it sees about the latency of the flops
+around it.
 
 Port budgets of the partitions
 ------------------------------

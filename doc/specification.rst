@@ -245,7 +245,7 @@ A link's budget holds for its ready and credit signals too. Every port is driven
 Physical plan
 -------------
 
-The top is 2:1, with channels of at most 12 um between partitions. The four banks form a 2 x 2 array, the upper row unmirrored and the lower row mirrored about the x axis, so that each row's response and request pins face its own strip. Mirroring cannot make every bank face both the north crossbar and the east fill port, so the lower banks' responses cross the channel between the bank columns and the fill bus runs along the strips and the middle channel (the floorplan document derives the pins). The walker sits at the west edge beside the launch and scalar-load pins. The top's own logic sits in a strip at least 20 um high along the north edge (return crossbar and preload registers), at the east edge (fill port) and at the southwest corner (clock divider, resets, control). The north strip also carries the horizontal response wires, because the top's only layer over a bank is M7, which runs vertically.
+The top is 2:1, with channels of at most 12 um between partitions. The four banks form a 2 x 2 array, the upper row unmirrored and the lower row mirrored about the x axis, so that each row's response and request pins face its own strip. Mirroring cannot make every bank face both the north crossbar and the east fill port, so the lower banks' responses cross both bank rows on M7, between drivers below the lower bank and receivers above the upper bank, and the fill bus runs along the strips and the middle channel (the floorplan document derives the pins). The walker sits at the west edge beside the launch and scalar-load pins. The top's own logic sits in a strip at least 20 um high along the north edge (return crossbar and preload registers), at the east edge (fill port) and at the southwest corner (clock divider, resets, control). The north strip also carries the horizontal response wires, because the top's only layer over a bank is M7, which runs vertically.
 
 A bank core is 3:2 at 52% utilization. Its two data macros sit against the west and east edges with their pin edges facing the centre. The tag and check macros sit between them beside the data macros' address pins, and the compare, fill encode and correct logic fills the centre channel. The walker core is square at 54%.
 
@@ -267,7 +267,7 @@ A bank core is 3:2 at 52% utilization. Its two data macros sit against the west 
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2% inside a partition from its pins, and 1% in the top from its M7 straps to the partition pins. For the drop, each 64x256 macro draws 2.5 mW and every other macro 1 mW.
 
-The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), split into at most 260 ps inside a partition and at most 320 ps from ``clk`` to any partition clock pin. Skew is at most 100 ps flat across partitions. The control clock gate sits on the core tree like any clock gate, and the tree after it is balanced so that the control registers arrive within the core skew window, at most 714 ps, which keeps setup and hold between the two domains cheap. The divider register is an ordinary core leaf, and its output meets the gate's enable as a clock-gating check. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
+The core clock enters at the southwest corner from the spine tap beside the sequencer. Insertion is at most 595 ps (714 ps to the control registers through the divider), with at most 260 ps inside a partition. A partition's clock pin may be reached as late as 595 ps less the latest insertion inside that partition on its own layout, which gives 401 ps for a bank pin and 452 ps for the walker's pin. The plan's first split of 320 ps to any pin was made before the partitions existed. Skew is at most 100 ps flat across partitions. The control clock gate hangs on the top's clock trunk like a partition pin, and the tree after it is balanced so that the control registers arrive within the core skew window, at most 714 ps, which keeps setup and hold between the two domains cheap. The divider register is an ordinary core leaf, and its output meets the gate's enable as a clock-gating check. The divider runs through either reset alone, and is initialized only while both resets are asserted, so that the control clock keeps running during a core reset. The top's tree balances each partition's clock pin by that partition's own latency. SLVT cells are at most 32% of the cells at every level.
 
 Scan
 ----
