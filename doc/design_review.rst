@@ -306,8 +306,8 @@ These rows review the top's floorplan and clock as changed after the freeze: the
    * - 48
      - medium
      - The pads are set at SS, and the clock check runs at SS only. The groups lay within 10 ps at SS and 26 ps at FF in the layout of commit 110db46.
-     - The pads are SLVT like the tree. The check at FF is not added. Hold is met at FF in both modes in flat timing (+8 ps) and at sign-off.
-     - flat timing at FF; sign-off hold at FF
+     - The pads are SLVT like the tree, and the clock check runs at FF too (flat skew 63.8 ps there). Hold is met at FF in both modes in flat timing (+8 ps) and at sign-off.
+     - make check-clock at SS and FF; flat timing at FF; sign-off hold at FF
    * - 49
      - medium
      - Bank 3 was aimed 20 ps late for a miss on its request inputs that a later layout no longer had.

@@ -395,8 +395,10 @@ Latest control register                     478.2 ps
 Flat skew of the core clock                 89.8 ps
 ==========================================  ==================
 
-The check runs at SS only. The memories' clock pins inside the partitions
-arrive from 516.5 to 563.0 ps.
+At FF the same check reads 212.5 to 238.6 ps at the bank pins, 258.0 ps at
+the walker's, 366.5 ps at the latest core register and a flat skew of 63.8
+ps. The memories' clock pins inside the partitions arrive from 516.5 to
+563.0 ps at SS.
 
 Every level's tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12). At the top
 these and the pads are the only SLVT cells that repair may add, because

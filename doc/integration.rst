@@ -36,7 +36,7 @@ Deliverables
 Clocks and resets
 -----------------
 
-Feed ``clk`` from the spine tap at the block's southwest corner. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 39ce5f5 the core registers of the whole block are clocked from about 473 to 563 ps after ``clk`` at SS (flat check, midway between early and late arrival), the control registers at about 478 ps, and the flat skew is 89.8 ps. The fast corner was not measured by the clock check, so take its insertion from the block's fast timing view. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source: each is synchronized inside.
+Feed ``clk`` from the spine tap at the block's southwest corner. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 39ce5f5 the core registers of the whole block are clocked from about 473 to 563 ps after ``clk`` at SS (flat check, midway between early and late arrival), the control registers at about 478 ps, and the flat skew is 89.8 ps. At FF the core registers are clocked from about 303 to 367 ps after ``clk``, with a flat skew of 63.8 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source: each is synchronized inside.
 
 Port timing
 -----------

@@ -108,4 +108,4 @@ Hold after routing is still mended in bulk. The repair stage pads the clock grou
 Not checked
 -----------
 
-The routed figures of the trials are the flow's own; only the runs named with a sign-off check were checked by sign-off, and with ``--only`` parts. The clock check runs at SS only. The trials' layouts were not kept. Paths through the SRAMs rest on their typical-only views and are estimates.
+The routed figures of the trials are the flow's own; only the runs named with a sign-off check were checked by sign-off, and with ``--only`` parts. The clock check ran at FF on layout O only (flat skew 63.8 ps). The trials' layouts were not kept. Paths through the SRAMs rest on their typical-only views and are estimates.

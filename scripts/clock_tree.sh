@@ -11,17 +11,24 @@ fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${CHECK_DIR:-build/signoff/checks}/clock_tree
 mkdir -p "$work"
-log=$work/func.SS.log
+failed=0
 
-# Measure the functional tree at the slow corner
-echo "clock_tree: functional mode at SS, flat across the partitions"
-# shellcheck disable=SC2086
-FLAT_MODE=func FLAT_CORNER=SS $PNR "$root/scripts/clock_tree.tcl" > "$log" 2>&1
-status=$?
-grep -E "^flat_design: note|^clock_tree: |^CLOCK " "$log" || true
+# Measure the functional tree at the slow and the fast corner
+for corner in SS FF; do
+  log=$work/func.$corner.log
+  echo "clock_tree: functional mode at $corner, flat across the partitions"
+  # shellcheck disable=SC2086
+  FLAT_MODE=func FLAT_CORNER=$corner $PNR "$root/scripts/clock_tree.tcl" > "$log" 2>&1
+  status=$?
+  grep -E "^flat_design: note|^clock_tree: |^CLOCK " "$log" || true
+  if [ $status -ne 0 ] || ! grep -q "^CLOCK TREE PASS" "$log"; then
+    echo "clock_tree: FAIL at $corner (exit $status); see $log"
+    failed=1
+  fi
+done
 
-if [ $status -ne 0 ] || ! grep -q "^CLOCK TREE PASS" "$log"; then
-  echo "clock_tree: FAIL (exit $status); see $log"
+if [ $failed -ne 0 ]; then
+  echo "clock_tree: FAIL"
   exit 1
 fi
 echo "clock_tree: PASS"
