@@ -70,5 +70,9 @@ if missing:
     print("gds: no layout for " + " ".join(sorted(missing)[:20]), file=sys.stderr)
     sys.exit(1)
 
-layout.write(out_file)
+# Write no time stamps, so that the same layout streams to the same bytes and a partition's sign-off
+# still matches its GDS after a rebuild
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: wrote {out_file}")
