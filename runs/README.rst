@@ -25,8 +25,8 @@ dpc_walker_signoff            dpc_walker    sign-off       +33.1    0        +12
                                                                                                                         mutants 66.7%
 dpc_walker_mutants            dpc_walker    sign-off,      -        -        -         -          -        -            mutants 93.3%
                                             partial
-dpc_walker_timing_cases_      dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF FAIL on
-signoff                                                                                                                 design; cases
+dpc_walker_timing             dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF FAIL on
+_cases_signoff                                                                                                          design; cases
                                                                                                                         taken out
 top_return_loop               boreray_dpc   clock tree     -235     -        -         -          -        13,557 cells before the bypass
                                                                                                                         registers
@@ -53,12 +53,12 @@ top_response_stages           boreray_dpc   global route   -138     -1,497   +8.
 top_response_stages           boreray_dpc   global route   -157     -12,091  +7.3      18 edges   -        20,971 cells regions, M7 pairs
                                                                                                                         through bank centres
 top_response_stages           boreray_dpc   finish         -61      -322     +1.1      -          119      41,408 cells same, routed
-                                                           (extracted)                                                  (commit 687c88c)
+                                                           (extr.)                                                      (commit 687c88c)
 top_stages_signoff            boreray_dpc   sign-off       -84.6    -823     -14.2     18 edges   136      5,583 um2    SIGNOFF FAIL,
                                                                                                                         20 checks pass
-top_layout_trials             boreray_dpc   global route   -180.6   -3,631   +9.8     4 edges    -        20,966 cells M7 pairs 0.544 um,
+top_layout_trials             boreray_dpc   global route   -180.6   -3,631   +9.8      4 edges    -        20,966 cells M7 pairs 0.544 um,
                                                                                                                         M6 pair at walker
-top_layout_trials             boreray_dpc   global route   -395.0   -299,686 -25.8    18,001     -        -            lower response stages
+top_layout_trials             boreray_dpc   global route   -395.0   -299,686 -25.8     18,001     -        -            lower response stages
                                                                                        edges                            in the south strip
 dpc_walker_port_cases_signoff dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS,
                                                                                                                         mutants 93.3%
@@ -69,6 +69,16 @@ top_walker_clock_checks       boreray_dpc   sign-off       -83.9    -597     met
                                             checks                                                                      L1
 top_walker_clock_checks       boreray_dpc   sign-off       -39.2    -134     met       27 edges   1,500    37,570 cells checks only, layout
                                             checks                                                                      L2 (commit 96c1b1a)
+top_clock_trunk               boreray_dpc   global route   -37.3    -        +9.6      0 edges    -        -            trunk, response wires
+                                                                                                                        kept from repair
+top_clock_trunk               boreray_dpc   sign-off       -19.3    -        met       0 edges    0        -            response drivers and
+                                            checks                                                                      receivers, commit
+                                                                                                                        05e53d3
+top_clock_trunk               boreray_dpc   sign-off       -9.0     -        +7.9      0 edges    0        -            spread drivers, commit
+                                            checks                                                                      64fc9b8
+top_trunk_signoff             boreray_dpc   sign-off       +10.1    0        +7.9      0 edges    0        5,896 um2    SIGNOFF FAIL on levels
+                                                                                                                        and record only,
+                                                                                                                        commit 39ce5f5
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
