@@ -11,10 +11,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_dpc_bank))
 ECO_START     := $(ECO_BUILD)/start/10_finish.odb
 ECO_BENCH_SOURCES := $(sort $(wildcard models/*.sv tb/*.sv scripts/*.sh scripts/*.sv))
 
-.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views eco-equiv eco-scan
+.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views eco-equiv eco-scan eco-scan-top
 
 eco: eco-dpc_bank eco-gds eco-image eco-views
-eco-check: eco-equiv eco-scan
+eco-check: eco-equiv eco-scan eco-scan-top
 
 # Patched copy of the RTL, models, testbench and scripts
 $(ECO_BUILD)/stamps/source.sha: FORCE $(ECO_PATCH) $(wildcard rtl/*.sv) $(ECO_BENCH_SOURCES)
@@ -117,6 +117,12 @@ eco-equiv: $(ECO_LEVEL)/final.def
 # Scan shift through every chain of the ECO netlist, with the new register in its chain
 eco-scan: $(ECO_LEVEL)/final.def
 	CHECK_DIR=$(ECO_BUILD)/checks bash scripts/scan_shift.sh dpc_bank $(ECO_LEVEL)/scan_chains.tsv $(ECO_LEVEL)/final.v
+
+# Scan shift through every chain of the top with the revision B banks
+eco-scan-top: $(ECO_LEVEL)/final.def
+	CHECK_DIR=$(ECO_BUILD)/checks/top bash scripts/scan_shift.sh boreray_dpc \
+	  $(subst $(BUILD)/dpc_bank/,$(ECO_LEVEL)/,$(TOP_CHAIN_LISTS)) $(ECO_LEVEL)/final.v $(BUILD)/dpc_walker/final.v \
+	  $(BUILD)/boreray_dpc/final.v
 
 # Top of revision B: the released top layout, merged with the revision B banks and the released walker
 ECO_TOP := $(ECO_BUILD)/boreray_dpc
