@@ -128,11 +128,15 @@ Checked on the last run:
 - ``eco-bench``: all 12 runs pass on the revision B RTL, as they do on the revision A RTL with the same testbench.
 - Lint of the whole design with the patched bank.
 
+- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit 39ce5f5).
+- Flat timing and the clock check of the top of commit 39ce5f5 with the revision B bank's sign-off netlist and parasitics: the clock check passes (flat skew 89.9 ps at SS), hold is met in both modes at SS and FF, and setup misses by 12.6 ps at SS on the walker's launch request ready output, the same path that misses in revision A.
+
 Not checked here:
 
 - sign-off of the ECO layout and its comparison with the start, which the sign-off configuration of revision B runs,
-- the testbench on the ECO netlist,
-- the top level with revision B banks.
+- the testbench on the ECO netlist.
+
+The ECO of 21 December, rebuilt on the revision A bank of commit 5b06a45's layout, again added 138 cells and moved none, with 29.3 ps of setup and 12.3 ps of hold slack.
 
 The cell counts and slacks change with each run of the revision A flow, because the ECO starts from whatever database the flow routed last. The ECO script fails when more than 200 cells are added or moved.
 
