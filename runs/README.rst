@@ -79,6 +79,11 @@ top_clock_trunk               boreray_dpc   sign-off       -9.0     -        +7.
 top_trunk_signoff             boreray_dpc   sign-off       +10.1    0        +7.9      0 edges    0        5,896 um2    SIGNOFF FAIL on levels
                                                                                                                         and record only,
                                                                                                                         commit 39ce5f5
+top_trunk_signoff             dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS, GDS
+                                                                                                                        without time stamps
+top_trunk_signoff             dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS, same
+top_trunk_signoff             boreray_dpc   sign-off       +10.1    0        +7.9      0 edges    0        5,896 um2    SIGNOFF PASS, layout
+                                                                                                                        of commit 39ce5f5
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

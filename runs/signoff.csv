@@ -4,19 +4,19 @@ boreray_dpc,bench_hit_dwords_per_cycle,16
 boreray_dpc,bench_hit_latency_cycles,9
 boreray_dpc,bench_workload_end_ns,1597.1
 boreray_dpc,bench_workload_start_ns,688.1
-boreray_dpc,cell_area_um2,5582.62
+boreray_dpc,cell_area_um2,5896.09
 boreray_dpc,core_area_um2,139453
 boreray_dpc,die_area_um2,142899
 boreray_dpc,excepted_endpoints,8
 boreray_dpc,exceptions,8
-boreray_dpc,hold_slack_ns,-0.029132
+boreray_dpc,hold_slack_ns,0.007873
 boreray_dpc,max_delays_ns,0.909
 boreray_dpc,period_ns,0.909
-boreray_dpc,power_mw,180.87
-boreray_dpc,setup_slack_ns,-0.084641
+boreray_dpc,power_mw,184.76
+boreray_dpc,setup_slack_ns,0.010119
 boreray_dpc,synth_cells,20966
 boreray_dpc,timed_endpoints,32715
-boreray_dpc,wire_length_um,1.27841e+06
+boreray_dpc,wire_length_um,1.3054e+06
 boreray_dpc-revb,bench_first_replay_latency_cycles,11
 boreray_dpc-revb,bench_hit_dwords_per_cycle,16
 boreray_dpc-revb,bench_hit_latency_cycles,8

@@ -1,6 +1,8 @@
 Top: whole sign-off of the layout with the clock trunk
 ======================================================
 
+The top of revision A is signed off: SIGNOFF PASS in the second whole run below, on the layout of commit 39ce5f5, after the partitions' whole runs were repeated on their restamped GDS.
+
 What was run
 ------------
 
@@ -27,6 +29,19 @@ Result
 
 Every check of the layout passed. The two failures are records, not the layout: the partitions' GDS, rebuilt from unchanged layouts, carried new time stamps that their own runs had not judged, and the run was made without ``--record``, so the recorded figures of the top's earlier run no longer matched. Commit fd9287b streams every GDS without time stamps, so that a rebuild gives the same bytes (checked on the bank: two merges gave the same SHA-256).
 
+Second run
+----------
+
+With the GDS streamed without time stamps (commit fd9287b), the partitions' GDS were merged again from their unchanged layouts and each partition was run whole, ``signoff run signoff/dpc_bank.toml -j 12 --record`` (21:15 to 21:23) and ``signoff run signoff/dpc_walker.toml -j 12 --record`` (21:26 to 21:31), both SIGNOFF PASS with figures unchanged in runs/signoff.csv. The top then ran whole again, ``signoff run signoff/boreray_dpc.toml -j 12 --record`` from 21:31 to 21:52, started at commit fd9287b, on the same layout::
+
+  PASS  levels       2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS boreray_dpc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... cell_area_um2=5896.1 wire_length_um=1.3054e+06 power_mw=184.76 period_ns=0.909
+           setup_slack_ns=0.010119 hold_slack_ns=0.007873 timed_endpoints=32715 ...
+
+With its partitions counted (92,595 cells at all levels) the power is 184.8 mW at TT and the static drop 0.61%. The run wrote the top's figures to runs/signoff.csv.
+
 The project's checks::
 
   FLAT func SS setup_wns -0.008 setup_tns -0.008 hold_wns 0.037 hold_tns 0.000
@@ -40,16 +55,17 @@ The project's checks::
   FLOORPLAN CHECK PASS for boreray_dpc
 
 ==================================== ====================== ======================
-figure                               whole run, layout of   whole run, layout of
-                                     commit 8c36d2a         commit 39ce5f5
+figure                               whole run, layout of   second whole run,
+                                     commit 8c36d2a         layout of commit 39ce5f5
 ==================================== ====================== ======================
+verdict                              SIGNOFF FAIL           SIGNOFF PASS
 setup at SS                          -265 ps                +10.1 ps
 hold at FF                           -13.7 ps               +7.9 ps
 router violations                    304                    0
 DRC markers judged                   -                      0 (133,817 in rules that
                                                             stock blocks break too)
-static drop                          -                      0.59%
-power at TT                          -                      27.9 mW
+static drop, partitions counted      -                      0.61%
+power at TT, partitions counted      180.9 mW               184.8 mW
 placed cells                         39,481                 39,203
 lines and branches covered           -                      99.6% and 99.5%
 mutants caught, all and control      -                      93.3% and 80%
