@@ -131,10 +131,9 @@ Checked on the last run:
 - ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit 39ce5f5).
 - Flat timing and the clock check of the top of commit 39ce5f5 with the revision B bank's sign-off netlist and parasitics: the clock check passes (flat skew 89.9 ps at SS), hold is met in both modes at SS and FF, and setup misses by 12.6 ps at SS on the walker's launch request ready output, the same path that misses in revision A.
 
-Not checked here:
+- Sign-off of the revision B bank and top: SIGNOFF PASS for both, whole runs started at commit 7aa931d (record of the top's whole sign-off with the clock trunk).
 
-- sign-off of the ECO layout and its comparison with the start, which the sign-off configuration of revision B runs,
-- the testbench on the ECO netlist.
+Not checked here: the testbench on the ECO netlist.
 
 The ECO of 21 December, rebuilt on the revision A bank of commit 5b06a45's layout, again added 138 cells and moved none, with 29.3 ps of setup and 12.3 ps of hold slack.
 

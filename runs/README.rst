@@ -84,6 +84,10 @@ top_trunk_signoff             dpc_bank      sign-off       +29.6    0        +16
 top_trunk_signoff             dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS, same
 top_trunk_signoff             boreray_dpc   sign-off       +10.1    0        +7.9      0 edges    0        5,896 um2    SIGNOFF PASS, layout
                                                                                                                         of commit 39ce5f5
+top_trunk_signoff             dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        4,054 um2    SIGNOFF PASS
+                              B
+top_trunk_signoff             boreray_dpc   sign-off       +8.3     0        +7.9      0 edges    0        5,896 um2    SIGNOFF PASS
+                              rev. B
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -1,7 +1,7 @@
 Top: whole sign-off of the layout with the clock trunk
 ======================================================
 
-The top of revision A is signed off: SIGNOFF PASS in the second whole run below, on the layout of commit 39ce5f5, after the partitions' whole runs were repeated on their restamped GDS.
+The top is signed off in both revisions: SIGNOFF PASS in the second whole run below, on the layout of commit 39ce5f5, after the partitions' whole runs were repeated on their restamped GDS, and for revision B with the revision B banks.
 
 What was run
 ------------
@@ -42,6 +42,17 @@ With the GDS streamed without time stamps (commit fd9287b), the partitions' GDS 
 
 With its partitions counted (92,595 cells at all levels) the power is 184.8 mW at TT and the static drop 0.61%. The run wrote the top's figures to runs/signoff.csv.
 
+Revision B
+----------
+
+``make eco eco-top`` rebuilt revision B on the final revision A bank (138 cells added, 0 moved, setup +29.3 ps, hold +12.3 ps in the ECO's own timing) and merged the top's layout with the revision B banks. ``signoff run signoff/dpc_bank_revb.toml -j 12 --record`` (21:59 to 22:09) and ``signoff run signoff/boreray_dpc_revb.toml -j 12 --record`` (22:09 to 22:28), started at commit 7aa931d::
+
+  SIGNOFF PASS dpc_bank-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS boreray_dpc-revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... power_mw=184.79 period_ns=0.909 setup_slack_ns=0.008253 hold_slack_ns=0.007873 timed_endpoints=32715 ...
+
+``make eco-scan-top`` shifts all 156 chains of the revision B top. Flat timing with the revision B bank misses setup by 12.6 ps on the same walker output as revision A, and the clock check passes (flat skew 89.9 ps at SS).
+
 The project's checks::
 
   FLAT func SS setup_wns -0.008 setup_tns -0.008 hold_wns 0.037 hold_tns 0.000
@@ -74,4 +85,4 @@ mutants caught, all and control      -                      93.3% and 80%
 Not checked
 -----------
 
-Flat timing misses setup by 8 ps on the walker's launch request ready output, which the top's sign-off, timing the partitions by their views, does not see (record of the clock trunk). The revision B top was not merged again with this layout and was not run. Paths through the SRAMs rest on their typical-only views and are estimates; the partitions' power in the top's figures is what their views state.
+Flat timing misses setup by 8 ps on the walker's launch request ready output, which the top's sign-off, timing the partitions by their views, does not see (record of the clock trunk). Paths through the SRAMs rest on their typical-only views and are estimates; the partitions' power in the top's figures is what their views state.
