@@ -179,6 +179,9 @@ signoff: handoff eco eco-top
 	  $(MAKE) --no-print-directory signoff-$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-revb || status=1; \
 	exit $$status
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	signoff run signoff/$*.toml -j 4
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -21,7 +21,7 @@ FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)
 
 .PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
   check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
-  check-equiv check-cases
+  check-equiv check-cases checks-revb
 
 # Every check of a whole build, after the sign-off runs of all levels
 checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
@@ -44,6 +44,20 @@ check-flat:
 	bash scripts/flat_timing.sh
 check-clock:
 	bash scripts/clock_tree.sh
+
+# Flat timing, the clock check and known outputs after reset with the revision B banks, beside the
+# ECO's own checks. Revision B keeps revision A's placement, so the floorplan checks stand for both
+REVB_CHECKS  := $(CHECK_DIR)/revision_b
+REVB_SIGNOFF := $(REVB_CHECKS)/signoff
+checks-revb: eco-check
+	@rm -rf $(REVB_SIGNOFF) && mkdir -p $(REVB_SIGNOFF)
+	@ln -s $(abspath $(BUILD)/signoff/dpc_bank-revb) $(REVB_SIGNOFF)/dpc_bank
+	@ln -s $(abspath $(BUILD)/signoff/dpc_walker) $(REVB_SIGNOFF)/dpc_walker
+	@ln -s $(abspath $(BUILD)/signoff/boreray_dpc-revb) $(REVB_SIGNOFF)/boreray_dpc
+	CHECK_DIR=$(REVB_CHECKS) SIGNOFF_OUT=$(REVB_SIGNOFF) bash scripts/flat_timing.sh
+	CHECK_DIR=$(REVB_CHECKS) SIGNOFF_OUT=$(REVB_SIGNOFF) bash scripts/clock_tree.sh
+	CHECK_DIR=$(REVB_CHECKS) RESET_KNOWN_NAME=final bash scripts/reset_known.sh \
+	  $(BUILD)/eco/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)/boreray_dpc/final.v
 
 # Floorplan and scan targets of a placed level
 check-floorplan: check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc
