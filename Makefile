@@ -11,6 +11,7 @@ LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 SLOW_LIB_FILES := $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -76,7 +77,7 @@ stage_before_finish    := repair
 FLOW_COMMON := flow/setup.tcl
 
 .PHONY: all handoff ci-place clean FORCE $(LEVELS) \
-  $(foreach l,$(LEVELS),synth-$(l) $(foreach s,$(STAGES) gds views image,$(s)-$(l)))
+  $(foreach l,$(LEVELS),synth-$(l) $(foreach s,$(STAGES) gds views parasitics image,$(s)-$(l)))
 FORCE:
 
 all: handoff
@@ -115,6 +116,17 @@ $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/stamps/views.sha | $(BUILD)/$(1)/
 	$$(call run_layout,$(1),views,VIEW_CORNER=slow,_ss)
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
+
+# Parasitics of each corner from the routed database, each in a session of its own
+$(BUILD)/$(1)/stamps/parasitics.sha: FORCE $(BUILD)/$(1)/stamps/finish.sha flow/parasitics.tcl $(RCX_RULES)
+	$$(call write_stamp,$(BUILD)/$(1)/stamps/finish.sha flow/parasitics.tcl $(RCX_RULES))
+$(BUILD)/$(1)/views/$(1)_ss.spef: $(BUILD)/$(1)/stamps/parasitics.sha | $(BUILD)/$(1)/10_finish.odb
+	@echo "== parasitics of $(1)"
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=fast,_ff)
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=typical,_tt)
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=slow,_ss)
+$(BUILD)/$(1)/views/$(1)_tt.spef $(BUILD)/$(1)/views/$(1)_ff.spef: $(BUILD)/$(1)/views/$(1)_ss.spef
+parasitics-$(1): $(BUILD)/$(1)/views/$(1)_ss.spef
 
 # Picture of the routed layout
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/stamps/gds.sha | $(BUILD)/$(1)/10_finish.odb

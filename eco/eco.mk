@@ -11,9 +11,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_dpc_bank))
 ECO_START     := $(ECO_BUILD)/start/10_finish.odb
 ECO_BENCH_SOURCES := $(sort $(wildcard models/*.sv tb/*.sv scripts/*.sh scripts/*.sv))
 
-.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views eco-equiv eco-scan eco-scan-top
+.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views \
+  eco-parasitics eco-equiv eco-scan eco-scan-top
 
-eco: eco-dpc_bank eco-gds eco-image eco-views
+eco: eco-dpc_bank eco-gds eco-image eco-views eco-parasitics
 eco-check: eco-equiv eco-scan eco-scan-top
 
 # Patched copy of the RTL, models, testbench and scripts
@@ -101,6 +102,19 @@ $(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_LEVEL)/final.def flow/views.tcl
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=typical,_tt)
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=slow,_ss)
 eco-views: $(ECO_LEVEL)/views/dpc_bank_ss.lib
+
+# Parasitics of the revision B bank, one file a corner
+ECO_LAYOUT := $(ECO_LEVEL)/final.def flow/setup.tcl flow/dpc_bank.cfg.tcl constraints/dpc_bank.flow.sdc
+$(ECO_BUILD)/stamps/dpc_bank_parasitics.sha: FORCE $(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES)
+	$(call write_stamp,$(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES))
+$(ECO_LEVEL)/views/dpc_bank_ss.spef: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/views/dpc_bank_ss.spef: $(ECO_BUILD)/stamps/dpc_bank_parasitics.sha
+	@echo "== parasitics of dpc_bank, revision B"
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=fast,_ff)
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=typical,_tt)
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=slow,_ss)
+$(ECO_LEVEL)/views/dpc_bank_tt.spef $(ECO_LEVEL)/views/dpc_bank_ff.spef: $(ECO_LEVEL)/views/dpc_bank_ss.spef
+eco-parasitics: $(ECO_LEVEL)/views/dpc_bank_ss.spef
 
 $(ECO_LEVEL)/dpc_bank.png: private BUILD := $(ECO_BUILD)
 $(ECO_LEVEL)/dpc_bank.png: $(ECO_LEVEL)/final.def flow/image.tcl
