@@ -94,17 +94,22 @@ $(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/final.def flow/gds_merge.py
 	$(call run_gds,dpc_bank)
 eco-gds: $(ECO_LEVEL)/final.gds
 
-# Abstract and timing views of the revision B bank, for the top of revision B
+# Abstract and timing views of the revision B bank, for the top of revision B, rebuilt when the layout or the
+# scripts that read it change
+ECO_LAYOUT := $(ECO_LEVEL)/final.def flow/setup.tcl flow/dpc_bank.cfg.tcl constraints/dpc_bank.flow.sdc
+$(ECO_BUILD)/stamps/dpc_bank_views.sha: FORCE $(ECO_LAYOUT) flow/views.tcl
+	$(call write_stamp,$(ECO_LAYOUT) flow/views.tcl)
 $(ECO_LEVEL)/views/dpc_bank_ss.lib: private BUILD := $(ECO_BUILD)
-$(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_LEVEL)/final.def flow/views.tcl
+$(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_BUILD)/stamps/dpc_bank_views.sha
 	@echo "== views of dpc_bank, revision B"
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=fast,_ff)
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=typical,_tt)
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=slow,_ss)
+$(ECO_LEVEL)/views/dpc_bank_tt.lib $(ECO_LEVEL)/views/dpc_bank_ff.lib $(ECO_LEVEL)/views/dpc_bank.lef: \
+  $(ECO_LEVEL)/views/dpc_bank_ss.lib
 eco-views: $(ECO_LEVEL)/views/dpc_bank_ss.lib
 
 # Parasitics of the revision B bank, one file a corner
-ECO_LAYOUT := $(ECO_LEVEL)/final.def flow/setup.tcl flow/dpc_bank.cfg.tcl constraints/dpc_bank.flow.sdc
 $(ECO_BUILD)/stamps/dpc_bank_parasitics.sha: FORCE $(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES)
 	$(call write_stamp,$(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES))
 $(ECO_LEVEL)/views/dpc_bank_ss.spef: private BUILD := $(ECO_BUILD)
@@ -151,6 +156,24 @@ $(ECO_TOP)/final.gds: $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/views/dpc_bank_ss.lib 
 	$(call run_gds,boreray_dpc)
 eco-top: $(ECO_TOP)/final.gds
 .PHONY: eco-top
+
+# Timing views of the revision B top: the released top layout, timed through the revision B bank's views and the
+# released walker's, one corner a session
+ECO_TOP_VIEW_INPUTS := $(BUILD)/boreray_dpc/stamps/finish.sha flow/views.tcl \
+  $(foreach corner,ss tt ff,$(ECO_LEVEL)/views/dpc_bank_$(corner).lib $(BUILD)/dpc_walker/views/dpc_walker_$(corner).lib)
+$(ECO_BUILD)/stamps/boreray_dpc_views.sha: FORCE $(ECO_TOP_VIEW_INPUTS)
+	$(call write_stamp,$(ECO_TOP_VIEW_INPUTS))
+$(ECO_TOP)/views/boreray_dpc_ss.lib: private BUILD := $(ECO_BUILD)
+$(ECO_TOP)/views/boreray_dpc_ss.lib: $(ECO_BUILD)/stamps/boreray_dpc_views.sha | $(BUILD)/boreray_dpc/10_finish.odb
+	@echo "== views of boreray_dpc with the revision B banks"
+	@mkdir -p $(ECO_TOP)
+	@ln -sfn ../../boreray_dpc/10_finish.odb $(ECO_TOP)/10_finish.odb
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=fast BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_ff)
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=typical BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_tt)
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=slow BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_ss)
+$(ECO_TOP)/views/boreray_dpc_tt.lib $(ECO_TOP)/views/boreray_dpc_ff.lib: $(ECO_TOP)/views/boreray_dpc_ss.lib
+eco-top-views: $(ECO_TOP)/views/boreray_dpc_ss.lib
+.PHONY: eco-top-views
 
 # Hand-off views of revision B: the bank's own, and the top's GDS with the revision B banks
 ECO_HANDOFF := $(BUILD)/handoff/revision_b

@@ -1,8 +1,24 @@
 # Abstract and timing view of one corner, each in its own session
+
+# Take a partition's timing views from the folder that BLOCK_VIEWS gives for it, as the revision B top does
+# for its bank. The level's settings name revision A's views and setup reads them at once, so a trace
+# replaces the entry as the settings set it.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  trace add variable ::block_libs write {apply {{args} {
+    foreach {block folder} $::env(BLOCK_VIEWS) {
+      lset ::block_libs [lsearch -exact $::block_masters $block] $folder/${block}_%s.lib
+    }
+  }}}
+}
 source flow/setup.tcl
 set corner $::env(VIEW_CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 file mkdir $build/views
+
+# Name the partitions' views in the log
+foreach block $block_libs {
+  puts "views: partition view [format $block $suffix]"
+}
 
 # Read the routed block without driving cells, which would count into every arc
 set ::clock_tree_built 1
