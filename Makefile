@@ -47,6 +47,27 @@ block_gds  = $(if $(filter boreray_dpc,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(call block_libs,$(1))
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(call block_lefs,$(1))
 
+# Hand-off: one folder a revision and level
+HANDOFF   := $(BUILD)/handoff
+CORNERS   := ss tt ff
+SDC_MODES := func shift flow
+
+# handoff_level(folder,level,gds,netlist,lef folder,liberty folder,spef folder,chain list): the hand-off files of
+# one level, each after the build file that it is copied from
+define handoff_level
+$(1)/$(2).gds: $(3)
+$(1)/$(2).v: $(4)
+$(1)/$(2).lef: $(5)/$(2).lef
+$(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib: $(6)/$(2)_$(corner).lib
+$(1)/$(2)_$(corner).spef: $(7)/$(2)_$(corner).spef
+)
+$(foreach mode,$(SDC_MODES),$(1)/$(2).$(mode).sdc: constraints/$(2).$(mode).sdc
+)
+$(1)/$(2).scan_chains.tsv: $(8)
+HANDOFF_FILES += $(addprefix $(1)/$(2),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(SDC_MODES),.$(mode).sdc) .scan_chains.tsv)
+endef
+
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -114,7 +135,7 @@ $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/stamps/views.sha | $(BUILD)/$(1)/
 	$$(call run_layout,$(1),views,VIEW_CORNER=fast,_ff)
 	$$(call run_layout,$(1),views,VIEW_CORNER=typical,_tt)
 	$$(call run_layout,$(1),views,VIEW_CORNER=slow,_ss)
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
+$(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
 
 # Parasitics of each corner from the routed database, each in a session of its own
@@ -132,6 +153,10 @@ parasitics-$(1): $(BUILD)/$(1)/views/$(1)_ss.spef
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/stamps/gds.sha | $(BUILD)/$(1)/10_finish.odb
 	$$(call run_picture,$(1),$(BUILD)/$(1)/final.def,$$@)
 image-$(1): $(BUILD)/$(1)/$(1).png
+
+# Netlist and chain list, written by the finish and placement stages
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_finish.odb
+$(BUILD)/$(1)/scan_chains.tsv: $(BUILD)/$(1)/05_place.odb
 
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).png
 endef
@@ -156,17 +181,17 @@ $(BUILD)/boreray_dpc/stamps/synth.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/v
 $(BUILD)/boreray_dpc/stamps/floorplan.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
 $(BUILD)/boreray_dpc/stamps/gds.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 
-# Hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
-HANDOFF := $(BUILD)/handoff
-handoff: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/$(l).png $(BUILD)/$(l)/views/$(l)_ss.lib)
-	@mkdir -p $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.flow.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  if [ -d $(BUILD)/$$level/views ]; then cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/; fi; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
+# Hand-off of revision A, every level from its own build folder; revision B's files come from eco/eco.mk
+$(foreach l,$(LEVELS),$(eval $(call handoff_level,$(HANDOFF)/revision_a/$(l),$(l),$(BUILD)/$(l)/final.gds,\
+  $(BUILD)/$(l)/final.v,$(BUILD)/$(l)/views,$(BUILD)/$(l)/views,$(BUILD)/$(l)/views,$(BUILD)/$(l)/scan_chains.tsv)))
+
+# Copy a file into the hand-off where its content differs. A source that is missing stops make.
+$(HANDOFF_FILES): FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(filter-out FORCE,$^) $@ || { echo "handoff: $(@:$(HANDOFF)/%=%)"; cp $(filter-out FORCE,$^) $@; }
+
+handoff: $(filter $(HANDOFF)/revision_a/%,$(HANDOFF_FILES)) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).png)
+	@echo "hand-off views of revision A in $(HANDOFF)/revision_a"
 
 # CI: the bank through global placement, with its checks
 ci-place: $(BUILD)/dpc_bank/05_place.odb

@@ -175,13 +175,17 @@ $(ECO_TOP)/views/boreray_dpc_tt.lib $(ECO_TOP)/views/boreray_dpc_ff.lib: $(ECO_T
 eco-top-views: $(ECO_TOP)/views/boreray_dpc_ss.lib
 .PHONY: eco-top-views
 
-# Hand-off views of revision B: the bank's own, and the top's GDS with the revision B banks
-ECO_HANDOFF := $(BUILD)/handoff/revision_b
-eco-handoff: $(ECO_LEVEL)/views/dpc_bank_ss.lib $(ECO_TOP)/final.gds
-	@mkdir -p $(ECO_HANDOFF)/dpc_bank $(ECO_HANDOFF)/boreray_dpc
-	@cp $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/final.v $(ECO_LEVEL)/final.spef $(ECO_LEVEL)/views/* $(ECO_HANDOFF)/dpc_bank/
-	@cp constraints/dpc_bank.func.sdc constraints/dpc_bank.shift.sdc $(ECO_HANDOFF)/dpc_bank/
-	@cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/boreray_dpc/
-	@echo "revision B hand-off views in $(ECO_HANDOFF)"
+# Hand-off of revision B: the bank's own views; the released walker; the released top's layout, netlist, LEF and
+# parasitics, with its GDS merged with the revision B banks and its Liberty timed through them
+ECO_HANDOFF := $(HANDOFF)/revision_b
+$(ECO_LEVEL)/final.v $(ECO_LEVEL)/scan_chains.tsv: $(ECO_LEVEL)/final.def
+$(eval $(call handoff_level,$(ECO_HANDOFF)/dpc_bank,dpc_bank,$(ECO_LEVEL)/final.gds,$(ECO_LEVEL)/final.v,\
+  $(ECO_LEVEL)/views,$(ECO_LEVEL)/views,$(ECO_LEVEL)/views,$(ECO_LEVEL)/scan_chains.tsv))
+$(eval $(call handoff_level,$(ECO_HANDOFF)/dpc_walker,dpc_walker,$(BUILD)/dpc_walker/final.gds,$(BUILD)/dpc_walker/final.v,\
+  $(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/scan_chains.tsv))
+$(eval $(call handoff_level,$(ECO_HANDOFF)/boreray_dpc,boreray_dpc,$(ECO_TOP)/final.gds,$(BUILD)/boreray_dpc/final.v,\
+  $(BUILD)/boreray_dpc/views,$(ECO_TOP)/views,$(BUILD)/boreray_dpc/views,$(BUILD)/boreray_dpc/scan_chains.tsv))
+eco-handoff: $(filter $(ECO_HANDOFF)/%,$(HANDOFF_FILES))
+	@echo "hand-off views of revision B in $(ECO_HANDOFF)"
 handoff: eco-handoff
 .PHONY: eco-handoff
