@@ -68,6 +68,9 @@ HANDOFF_FILES += $(addprefix $(1)/$(2),.gds .v .lef $(foreach corner,$(CORNERS),
   $(foreach mode,$(SDC_MODES),.$(mode).sdc) .scan_chains.tsv)
 endef
 
+# The included files define targets of their own, so name the default
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
