@@ -21,7 +21,7 @@ FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)
 
 .PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
   check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
-  check-equiv check-cases
+  check-equiv check-cases check-handoff
 
 # Every check of a whole build, after the sign-off runs of all levels
 checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
@@ -53,6 +53,21 @@ check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc:
 # The bank after global placement, scan stitched, equal to its RTL
 check-equiv:
 	$(call run_equiv,dpc_bank,05_place)
+
+# Every hand-off file present and not empty, for each revision and level
+HANDOFF_DIR ?= $(HANDOFF)
+handoff_views = $(1).gds $(1).v $(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(1).func.sdc $(1).shift.sdc $(1).flow.sdc $(1).scan_chains.tsv
+check-handoff:
+	@echo "== hand-off files in $(HANDOFF_DIR), in bytes"
+	@find $(HANDOFF_DIR) -type f -printf '%12s  %P\n' 2>/dev/null | sort -k2
+	@missing=0; \
+	for file in $(foreach revision,revision_a revision_b,$(foreach level,$(LEVELS),\
+	    $(addprefix $(HANDOFF_DIR)/$(revision)/$(level)/,$(call handoff_views,$(level))))); do \
+	  if [ ! -s $$file ]; then echo "check-handoff: missing or empty $$file"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "check-handoff: FAIL $$missing files missing or empty"; exit 1; fi
+	@echo "check-handoff: PASS every file of both revisions and all three levels is present and not empty"
 
 # Each check once on its bad input: every one of these must fail
 CASES := tests/cases
