@@ -45,7 +45,11 @@ Building revision B
 =========================== ========================================================================================
 target                      what it does
 =========================== ========================================================================================
-``eco``                     patched sources, synthesis, ECO on the routed revision A bank, GDS, views, picture
+``eco``                     patched sources, synthesis, ECO on the routed revision A bank, GDS, views, parasitics,
+                            picture
+``eco-top``                 the released top's layout merged with the revision B banks into GDS
+``eco-top-views``           the top's SS, TT and FF timing views with the revision B bank's views loaded
+``eco-handoff``             revision B's hand-off views, which ``make handoff`` also builds
 ``eco-check``               ``eco-equiv`` and ``eco-scan``
 ``eco-equiv``               proves the ECO netlist equal to the revision B RTL, scan outputs left out
 ``eco-scan``                shifts through every chain of the ECO netlist
@@ -54,7 +58,7 @@ target                      what it does
 ``eco-lint``                lint of the whole design with the patched bank
 =========================== ========================================================================================
 
-The single steps of ``eco`` are ``eco-source``, ``eco-synth``, ``eco-patch``, ``eco-dpc_bank``, ``eco-gds``, ``eco-views`` and ``eco-image``.
+The single steps of ``eco`` are ``eco-source``, ``eco-synth``, ``eco-patch``, ``eco-dpc_bank``, ``eco-gds``, ``eco-views``, ``eco-parasitics`` and ``eco-image``.
 
 ``make eco`` builds revision A first if its routed bank is missing, because it starts from ``build/dpc_bank/10_finish.odb``. Everything of revision B lands in ``build/eco``:
 
@@ -67,10 +71,12 @@ file                                content
 ``dpc_bank/patch.tcl``              database edits computed from the two netlists
 ``dpc_bank/final.def``, ``.v``      routed revision B layout and netlist, also ``final.gds``, ``final.spef``
 ``dpc_bank/10_finish.odb``          routed revision B database
-``dpc_bank/views/``                 abstract and timing views of the revision B bank
+``dpc_bank/views/``                 abstract and timing views and SPEF at SS, TT and FF of the revision B bank
 ``dpc_bank/scan_chains.tsv``        chains as they run after the ECO
 ``dpc_bank/reports/eco_cells.txt``  cells added, moved, resized and removed, by name
 ``dpc_bank/reports/eco.timing.txt`` timing after extraction, both corners
+``boreray_dpc/final.gds``           the released top's layout merged with the revision B banks
+``boreray_dpc/views/``              the top's timing views with the revision B bank's views loaded
 =================================== ================================================================
 
 The sign-off comparison of the ECO layout with its start takes ``build/eco/start/final.def`` as the start.

@@ -43,7 +43,7 @@ The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core
 - **Flat timing.** Across the three levels, setup misses by 8 ps at SS in the functional mode on one endpoint, from the walker's `held_count` register to the `launch_req_ready` port (12.6 ps with the revision B banks). The walker stands against the west edge with no row beside it, so the port buffers of its launch ports stand beyond its corner, about 30 um from both the pin and the port. That output and the walker's launch grant ready input share the walker's clock, and their slacks add up to about -2 ps whatever the walker's clock offset. Moving the walker a few microns off the edge, or the launch ports to its corner, is the next step. The top's own sign-off, which times the partitions by their views, meets setup there.
 - **Hold after routing** is still mended in bulk: the repair stage inserted 1,779 hold buffers on the routed top (187 endpoints under its margin of 3 ps), which the router placed without a violation.
 - **Revision B top:** signed off on the present layout (SIGNOFF PASS, setup +8.3 ps). Flat timing misses as in revision A (12.6 ps on the same walker output); the clock check and scan shift through all 156 chains pass.
-- **Hand-off and release:** the hand-off views of both revisions and release 1.0 are not made, and `make signoff` was not run from a clean checkout: the layouts were built by `make` in a build folder that held earlier results, the partitions' rebuilt bit for bit.
+- **Release:** release 1.0 is not made, and `make signoff` was not run from a clean checkout: the layouts were built by `make` in a build folder that held earlier results, the partitions' rebuilt bit for bit. The hand-off views of both revisions are built by `make handoff` from those layouts (see the integration notes).
 - **Response wires:** the lower banks' response buses cross both bank rows on M7 between fixed drivers and receivers, and a change to them is the first thing to check against the slew limit and the `resp_valid` loop through the north strip (design review rows 44 and 54).
 - **Sign-off tool:** nothing found wrong with the command.
 
@@ -53,7 +53,8 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 
 | command | what it does |
 |---|---|
-| `make` | builds every level to GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make` or `make handoff` | builds every level of both revisions to GDS and copies the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, chain list) into `build/handoff/revision_a/<level>` and `build/handoff/revision_b/<level>` |
+| `make check-handoff` | lists the hand-off tree and fails when any of its files is missing or empty (outside CI) |
 | `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (about 12 minutes from an empty build folder, set by the testbench's mutants) |
 | `make eco eco-top` | revision B of the bank by ECO on the routed revision A bank, and the top merged with it |
 | `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks; `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
