@@ -75,7 +75,7 @@ TT       typical   0.70 V   25 C
 FF       fast      0.77 V   0 C
 ======== ========= ======== ===========
 
-The modes are ``func``, on the core clock of 909 ps and the control clock divided from it, and ``shift``, on the scan clock of 10 ns with ``test_mode`` and ``scan_en`` held high. The func file reads the flow file as ``constraints/<level>.flow.sdc``, and the flow and shift files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. Read them from a folder where both paths resolve.
+The modes are ``func``, on the core clock of 909 ps and the control clock divided from it, and ``shift``, on the scan clock of 10 ns with ``test_mode`` and ``scan_en`` held high. The func file reads the flow file as ``constraints/<level>.flow.sdc``, and the flow and shift files source the sign-off command's procedures in ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port budgets count from. Read them from a folder where both paths resolve.
 
 Where each revision's files come from:
 
