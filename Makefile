@@ -11,6 +11,7 @@ LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 SLOW_LIB_FILES := $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -46,6 +47,30 @@ block_gds  = $(if $(filter boreray_dpc,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(call block_libs,$(1))
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(call block_lefs,$(1))
 
+# Hand-off: one folder a revision and level
+HANDOFF   := $(BUILD)/handoff
+CORNERS   := ss tt ff
+SDC_MODES := func shift flow
+
+# handoff_level(folder,level,gds,netlist,lef folder,liberty folder,spef folder,chain list): the hand-off files of
+# one level, each after the build file that it is copied from
+define handoff_level
+$(1)/$(2).gds: $(3)
+$(1)/$(2).v: $(4)
+$(1)/$(2).lef: $(5)/$(2).lef
+$(foreach corner,$(CORNERS),$(1)/$(2)_$(corner).lib: $(6)/$(2)_$(corner).lib
+$(1)/$(2)_$(corner).spef: $(7)/$(2)_$(corner).spef
+)
+$(foreach mode,$(SDC_MODES),$(1)/$(2).$(mode).sdc: constraints/$(2).$(mode).sdc
+)
+$(1)/$(2).scan_chains.tsv: $(8)
+HANDOFF_FILES += $(addprefix $(1)/$(2),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(SDC_MODES),.$(mode).sdc) .scan_chains.tsv)
+endef
+
+# The included files define targets of their own, so name the default
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -76,7 +101,7 @@ stage_before_finish    := repair
 FLOW_COMMON := flow/setup.tcl
 
 .PHONY: all handoff ci-place clean FORCE $(LEVELS) \
-  $(foreach l,$(LEVELS),synth-$(l) $(foreach s,$(STAGES) gds views image,$(s)-$(l)))
+  $(foreach l,$(LEVELS),synth-$(l) $(foreach s,$(STAGES) gds views parasitics image,$(s)-$(l)))
 FORCE:
 
 all: handoff
@@ -113,13 +138,28 @@ $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/stamps/views.sha | $(BUILD)/$(1)/
 	$$(call run_layout,$(1),views,VIEW_CORNER=fast,_ff)
 	$$(call run_layout,$(1),views,VIEW_CORNER=typical,_tt)
 	$$(call run_layout,$(1),views,VIEW_CORNER=slow,_ss)
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
+$(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_ss.lib
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib
+
+# Parasitics of each corner from the routed database, each in a session of its own
+$(BUILD)/$(1)/stamps/parasitics.sha: FORCE $(BUILD)/$(1)/stamps/finish.sha flow/parasitics.tcl $(RCX_RULES)
+	$$(call write_stamp,$(BUILD)/$(1)/stamps/finish.sha flow/parasitics.tcl $(RCX_RULES))
+$(BUILD)/$(1)/views/$(1)_ss.spef: $(BUILD)/$(1)/stamps/parasitics.sha | $(BUILD)/$(1)/10_finish.odb
+	@echo "== parasitics of $(1)"
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=fast,_ff)
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=typical,_tt)
+	$$(call run_layout,$(1),parasitics,VIEW_CORNER=slow,_ss)
+$(BUILD)/$(1)/views/$(1)_tt.spef $(BUILD)/$(1)/views/$(1)_ff.spef: $(BUILD)/$(1)/views/$(1)_ss.spef
+parasitics-$(1): $(BUILD)/$(1)/views/$(1)_ss.spef
 
 # Picture of the routed layout
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/stamps/gds.sha | $(BUILD)/$(1)/10_finish.odb
 	$$(call run_picture,$(1),$(BUILD)/$(1)/final.def,$$@)
 image-$(1): $(BUILD)/$(1)/$(1).png
+
+# Netlist and chain list, written by the finish and placement stages
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/10_finish.odb
+$(BUILD)/$(1)/scan_chains.tsv: $(BUILD)/$(1)/05_place.odb
 
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).png
 endef
@@ -144,17 +184,17 @@ $(BUILD)/boreray_dpc/stamps/synth.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/v
 $(BUILD)/boreray_dpc/stamps/floorplan.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
 $(BUILD)/boreray_dpc/stamps/gds.sha: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 
-# Hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
-HANDOFF := $(BUILD)/handoff
-handoff: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds $(BUILD)/$(l)/$(l).png $(BUILD)/$(l)/views/$(l)_ss.lib)
-	@mkdir -p $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.flow.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  if [ -d $(BUILD)/$$level/views ]; then cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/; fi; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
+# Hand-off of revision A, every level from its own build folder; revision B's files come from eco/eco.mk
+$(foreach l,$(LEVELS),$(eval $(call handoff_level,$(HANDOFF)/revision_a/$(l),$(l),$(BUILD)/$(l)/final.gds,\
+  $(BUILD)/$(l)/final.v,$(BUILD)/$(l)/views,$(BUILD)/$(l)/views,$(BUILD)/$(l)/views,$(BUILD)/$(l)/scan_chains.tsv)))
+
+# Copy a file into the hand-off where its content differs. A source that is missing stops make.
+$(HANDOFF_FILES): FORCE
+	@mkdir -p $(@D)
+	@cmp -s $(filter-out FORCE,$^) $@ || { echo "handoff: $(@:$(HANDOFF)/%=%)"; cp $(filter-out FORCE,$^) $@; }
+
+handoff: $(filter $(HANDOFF)/revision_a/%,$(HANDOFF_FILES)) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).png)
+	@echo "hand-off views of revision A in $(HANDOFF)/revision_a"
 
 # CI: the bank through global placement, with its checks
 ci-place: $(BUILD)/dpc_bank/05_place.odb
@@ -180,6 +220,7 @@ signoff: handoff eco eco-top
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-revb || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=

@@ -11,9 +11,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_dpc_bank))
 ECO_START     := $(ECO_BUILD)/start/10_finish.odb
 ECO_BENCH_SOURCES := $(sort $(wildcard models/*.sv tb/*.sv scripts/*.sh scripts/*.sv))
 
-.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views eco-equiv eco-scan eco-scan-top
+.PHONY: eco eco-check eco-source eco-lint eco-bench eco-bench-reference eco-synth eco-patch eco-dpc_bank eco-gds eco-image eco-views \
+  eco-parasitics eco-equiv eco-scan eco-scan-top
 
-eco: eco-dpc_bank eco-gds eco-image eco-views
+eco: eco-dpc_bank eco-gds eco-image eco-views eco-parasitics
 eco-check: eco-equiv eco-scan eco-scan-top
 
 # Patched copy of the RTL, models, testbench and scripts
@@ -93,14 +94,32 @@ $(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/final.def flow/gds_merge.py
 	$(call run_gds,dpc_bank)
 eco-gds: $(ECO_LEVEL)/final.gds
 
-# Abstract and timing views of the revision B bank, for the top of revision B
+# Abstract and timing views of the revision B bank, for the top of revision B, rebuilt when the layout or the
+# scripts that read it change
+ECO_LAYOUT := $(ECO_LEVEL)/final.def flow/setup.tcl flow/dpc_bank.cfg.tcl constraints/dpc_bank.flow.sdc
+$(ECO_BUILD)/stamps/dpc_bank_views.sha: FORCE $(ECO_LAYOUT) flow/views.tcl
+	$(call write_stamp,$(ECO_LAYOUT) flow/views.tcl)
 $(ECO_LEVEL)/views/dpc_bank_ss.lib: private BUILD := $(ECO_BUILD)
-$(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_LEVEL)/final.def flow/views.tcl
+$(ECO_LEVEL)/views/dpc_bank_ss.lib: $(ECO_BUILD)/stamps/dpc_bank_views.sha
 	@echo "== views of dpc_bank, revision B"
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=fast,_ff)
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=typical,_tt)
 	$(call run_layout,dpc_bank,views,VIEW_CORNER=slow,_ss)
+$(ECO_LEVEL)/views/dpc_bank_tt.lib $(ECO_LEVEL)/views/dpc_bank_ff.lib $(ECO_LEVEL)/views/dpc_bank.lef: \
+  $(ECO_LEVEL)/views/dpc_bank_ss.lib
 eco-views: $(ECO_LEVEL)/views/dpc_bank_ss.lib
+
+# Parasitics of the revision B bank, one file a corner
+$(ECO_BUILD)/stamps/dpc_bank_parasitics.sha: FORCE $(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES)
+	$(call write_stamp,$(ECO_LAYOUT) flow/parasitics.tcl $(RCX_RULES))
+$(ECO_LEVEL)/views/dpc_bank_ss.spef: private BUILD := $(ECO_BUILD)
+$(ECO_LEVEL)/views/dpc_bank_ss.spef: $(ECO_BUILD)/stamps/dpc_bank_parasitics.sha
+	@echo "== parasitics of dpc_bank, revision B"
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=fast,_ff)
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=typical,_tt)
+	$(call run_layout,dpc_bank,parasitics,VIEW_CORNER=slow,_ss)
+$(ECO_LEVEL)/views/dpc_bank_tt.spef $(ECO_LEVEL)/views/dpc_bank_ff.spef: $(ECO_LEVEL)/views/dpc_bank_ss.spef
+eco-parasitics: $(ECO_LEVEL)/views/dpc_bank_ss.spef
 
 $(ECO_LEVEL)/dpc_bank.png: private BUILD := $(ECO_BUILD)
 $(ECO_LEVEL)/dpc_bank.png: $(ECO_LEVEL)/final.def flow/image.tcl
@@ -138,13 +157,35 @@ $(ECO_TOP)/final.gds: $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/views/dpc_bank_ss.lib 
 eco-top: $(ECO_TOP)/final.gds
 .PHONY: eco-top
 
-# Hand-off views of revision B: the bank's own, and the top's GDS with the revision B banks
-ECO_HANDOFF := $(BUILD)/handoff/revision_b
-eco-handoff: $(ECO_LEVEL)/views/dpc_bank_ss.lib $(ECO_TOP)/final.gds
-	@mkdir -p $(ECO_HANDOFF)/dpc_bank $(ECO_HANDOFF)/boreray_dpc
-	@cp $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/final.v $(ECO_LEVEL)/final.spef $(ECO_LEVEL)/views/* $(ECO_HANDOFF)/dpc_bank/
-	@cp constraints/dpc_bank.func.sdc constraints/dpc_bank.shift.sdc $(ECO_HANDOFF)/dpc_bank/
-	@cp $(ECO_TOP)/final.gds $(ECO_HANDOFF)/boreray_dpc/
-	@echo "revision B hand-off views in $(ECO_HANDOFF)"
+# Timing views of the revision B top: the released top layout, timed through the revision B bank's views and the
+# released walker's, one corner a session
+ECO_TOP_VIEW_INPUTS := $(BUILD)/boreray_dpc/stamps/finish.sha flow/views.tcl \
+  $(foreach corner,ss tt ff,$(ECO_LEVEL)/views/dpc_bank_$(corner).lib $(BUILD)/dpc_walker/views/dpc_walker_$(corner).lib)
+$(ECO_BUILD)/stamps/boreray_dpc_views.sha: FORCE $(ECO_TOP_VIEW_INPUTS)
+	$(call write_stamp,$(ECO_TOP_VIEW_INPUTS))
+$(ECO_TOP)/views/boreray_dpc_ss.lib: private BUILD := $(ECO_BUILD)
+$(ECO_TOP)/views/boreray_dpc_ss.lib: $(ECO_BUILD)/stamps/boreray_dpc_views.sha | $(BUILD)/boreray_dpc/10_finish.odb
+	@echo "== views of boreray_dpc with the revision B banks"
+	@mkdir -p $(ECO_TOP)
+	@ln -sfn ../../boreray_dpc/10_finish.odb $(ECO_TOP)/10_finish.odb
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=fast BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_ff)
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=typical BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_tt)
+	$(call run_layout,boreray_dpc,views,VIEW_CORNER=slow BLOCK_VIEWS="dpc_bank $(ECO_LEVEL)/views",_ss)
+$(ECO_TOP)/views/boreray_dpc_tt.lib $(ECO_TOP)/views/boreray_dpc_ff.lib: $(ECO_TOP)/views/boreray_dpc_ss.lib
+eco-top-views: $(ECO_TOP)/views/boreray_dpc_ss.lib
+.PHONY: eco-top-views
+
+# Hand-off of revision B: the bank's own views; the released walker; the released top's layout, netlist, LEF and
+# parasitics, with its GDS merged with the revision B banks and its Liberty timed through them
+ECO_HANDOFF := $(HANDOFF)/revision_b
+$(ECO_LEVEL)/final.v $(ECO_LEVEL)/scan_chains.tsv: $(ECO_LEVEL)/final.def
+$(eval $(call handoff_level,$(ECO_HANDOFF)/dpc_bank,dpc_bank,$(ECO_LEVEL)/final.gds,$(ECO_LEVEL)/final.v,\
+  $(ECO_LEVEL)/views,$(ECO_LEVEL)/views,$(ECO_LEVEL)/views,$(ECO_LEVEL)/scan_chains.tsv))
+$(eval $(call handoff_level,$(ECO_HANDOFF)/dpc_walker,dpc_walker,$(BUILD)/dpc_walker/final.gds,$(BUILD)/dpc_walker/final.v,\
+  $(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/views,$(BUILD)/dpc_walker/scan_chains.tsv))
+$(eval $(call handoff_level,$(ECO_HANDOFF)/boreray_dpc,boreray_dpc,$(ECO_TOP)/final.gds,$(BUILD)/boreray_dpc/final.v,\
+  $(BUILD)/boreray_dpc/views,$(ECO_TOP)/views,$(BUILD)/boreray_dpc/views,$(BUILD)/boreray_dpc/scan_chains.tsv))
+eco-handoff: $(filter $(ECO_HANDOFF)/%,$(HANDOFF_FILES))
+	@echo "hand-off views of revision B in $(ECO_HANDOFF)"
 handoff: eco-handoff
 .PHONY: eco-handoff
