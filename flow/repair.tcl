@@ -80,6 +80,28 @@ if {!$needs_repair} {
   detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
     -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 
+  # Route again, with their wires taken out, the nets that the router left with a violation
+  for {set round 1} {$round <= 3} {incr round} {
+    set report [open $build/reports/09_repair.drc.rpt]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] { set name }]]
+    close $report
+    if {![llength $names]} break
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "repair: round $round, [llength $names] nets with violations to route again"
+    detailed_route -output_drc $build/reports/09_repair.drc.rpt -droute_end_iter $repair_route_iterations \
+      -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+  }
+  set report [open $build/reports/09_repair.drc.rpt]
+  puts "repair: [regexp -all {violation type} [read $report]] router violations left"
+  close $report
+
   # Time the repaired layout
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_stage 09_repair
