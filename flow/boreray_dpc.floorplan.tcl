@@ -18,7 +18,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set core_left $core_margin
 set core_bottom $core_margin
-set east_strip [expr {$core_width - $walker_width - 2 * $channel - 2 * $bank_width}]
+set east_strip [expr {$core_width - $west_strip - $walker_width - 2 * $channel - 2 * $bank_width}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, east strip [format %.1f $east_strip] um, north strip [format %.1f $north_strip] um"
 if {$east_strip < 20.0} { error "floorplan: the east strip for the fill port is under 20 um" }
 
@@ -29,7 +29,7 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
   if {[[$inst getMaster] getName] ne "dpc_bank"} continue
   set inst
 }]]
-set bank_left [expr {$core_left + $walker_width + $channel}]
+set bank_left [expr {$core_left + $west_strip + $walker_width + $channel}]
 set lower_y [expr {$core_bottom + $south_strip}]
 set upper_y [expr {$lower_y + $bank_height + $channel}]
 foreach inst $banks column {0 1 0 1} y [list $lower_y $lower_y $upper_y $upper_y] orientation {MX MX R0 R0} {
@@ -127,6 +127,11 @@ foreach inst [lrange $banks 0 1] {
       $buffer setPlacementStatus UNPLACED
       $buffer setDoNotTouch 1
     }
+
+    # Keep the wire over the banks, which the receiver's insertion made a net of its own between the
+    # two, and leave the receiver's own loads to the repair. Held on the old net, the receivers' loads
+    # could not be buffered, and every wire over the banks took a slew buffer in the channels
+    set wire [[$driver findITerm Y] getNet]
     $wire setDoNotTouch 1
     lappend response_wires [list $inst [expr {$x / double($dbu)}] $driver $receiver]
   }
@@ -188,10 +193,10 @@ proc level_after_taps {} {
   puts "floorplan: [llength $response_wires] response drivers and receivers spread over the lower banks' widths"
 }
 
-# Walker at the west edge, above the clock and control corner, beside the launch and scalar load pins
+# Walker by the west edge, above the clock and control corner, beside the launch and scalar load pins
 set walker [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne "dpc_walker"} continue; set inst }] 0]
 set walker_y [expr {$core_bottom + ($core_height - $walker_height) / 2.0}]
-place_on_grid $walker $core_left $walker_y R0
+place_on_grid $walker [expr {$core_left + $west_strip}] $walker_y R0
 
 # Pins: launch and scalar loads west, preload north, fill east, clock at the southwest corner, the rest south
 set_io_pin_constraint -region left:20-[expr {$die_height - 20.0}] -pin_names [get_ports {launch_* sload0_* sload1_*}]

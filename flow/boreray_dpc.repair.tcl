@@ -43,7 +43,50 @@ proc upsize_late_paths {margin} {
   puts "repair: [dict size $sized] buffers and inverters one step larger on paths within $margin ps of missing setup"
 }
 
+# Free the wires over the banks for the slew repair on the routed wires, which then buffers only those
+# that miss the limit. Held throughout, two of the 570 reached 393 and 338 ps at the receivers at
+# sign-off, against 320 ps
+proc free_response_wires {} {
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_response_receiver* [$inst getName]]} continue
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    incr freed
+  }
+  puts "repair: $freed wires over the banks free for the slew repair"
+}
+
+# Put a repeater in the middle channel on each wire over the banks whose receiver sees more than
+# 180 ps of slew on these extracted wires. Sign-off read two such wires at 393 and 338 ps where this
+# extraction read 224 and 221 ps, and every other wire under 195 ps here
+set response_repeat_slew 180.0
+proc repeat_slow_response_wires {} {
+  global response_repeat_slew
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lower [[$block findInst u_bank0] getBBox]
+  set upper [[$block findInst u_bank2] getBBox]
+  set middle [expr {([$lower yMax] + [$upper yMin]) / 2.0 / $dbu}]
+  set repeated 0
+  foreach receiver [$block getInsts] {
+    if {![string match *_response_receiver* [$receiver getName]]} continue
+    set pin [get_pins [$receiver getName]/A]
+    if {[get_property $pin slew_max] <= $response_repeat_slew} continue
+    lassign [[$receiver findITerm A] getAvgXY] found x y
+    set wire [[$receiver findITerm A] getNet]
+    set driver [[$wire getFirstOutput] getInst]
+    $driver setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$wire getName] \
+      -location [list [expr {$x / double($dbu)}] $middle] -buffer_name response_repeater -net_name response_repeater
+    $driver setDoNotTouch 1
+    incr repeated
+  }
+  puts "repair: $repeated wires over the banks repeated in the middle channel"
+}
+
 proc level_after_route {} {
   level_clock_balance extracted
   upsize_late_paths 15.0
+  free_response_wires
+  repeat_slow_response_wires
 }
