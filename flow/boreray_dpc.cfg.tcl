@@ -21,6 +21,10 @@ set core_margin 2.16
 set channel 11.9
 set north_strip 40.0
 set south_strip 24.0
+# Rows between the west edge and the walker for the launch ports' buffers. With the walker against
+# the edge, those buffers stood beyond its corner, 30 um from both the port and the walker's pin, and
+# flat timing missed the launch request ready output by 8 ps
+set west_strip 5.2
 set macro_halo 1.0
 
 # Routing and pins
@@ -112,17 +116,38 @@ set hold_margin 5
 # partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival
 # and the middle of its partition's own insertion at the slow corner, from the partition's timing
 # view. Every group short of the latest is padded before its tap or pin buffer, by about 22 ps a buffer
-# at the slow corner, until it lies within 11 ps of the latest. The pads are of the
-# tree's own threshold voltage, so that the groups stay together at the fast corner: delay buffers of
-# regular threshold, about 25 ps each at the slow corner, left them up to 70 ps apart there
+# at the slow corner, until it lies close to the latest. The pads are of the tree's own threshold
+# voltage, so that the groups stay together at the fast corner: delay buffers of regular threshold,
+# about 25 ps each at the slow corner, left them up to 70 ps apart there
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
 
+# Pad with up to three smaller buffers of the same threshold voltage beside the larger ones, taken at
+# 17 ps each, so that the groups land within about 7 ps of their aim instead of 11. The walker's launch
+# grant ready input leaves it a window of about 20 ps, and whole steps alone left it 11 ps short
+set fine_buffer BUFx2_ASAP7_75t_SL
+set fine_step 17.0
+proc pad_counts {short} {
+  global delay_step fine_step
+  set best [list 0 0 [expr {abs($short)}]]
+  for {set fine 0} {$fine <= 3} {incr fine} {
+    set coarse [expr {max(0, round(($short - $fine * $fine_step) / $delay_step))}]
+    set error [expr {abs($short - $coarse * $delay_step - $fine * $fine_step)}]
+    if {$error < [lindex $best 2]} { set best [list $coarse $fine $error] }
+  }
+  lrange $best 0 1
+}
+
 # Clock a partition later than the rest, in ps. The walker takes its launch grant ready input with
-# 276 ps of setup inside it, and the input missed by 19 ps in flat timing while the walker's outputs
-# had 16 ps to spare. Bank 3 takes the request lanes from the west column at its
-# north edge, about 350 um away; its inputs missed by 45 ps at sign-off with 25 ps left on its outputs
-set clock_offsets {u_walker 20.0 u_bank3 20.0}
+# 276 ps of setup inside it and a short path to a register as well, so that input has a window of
+# about 20 ps between setup at SS and hold at FF in flat timing. With the port buffers beside the
+# walker's pins, flat timing gave it -11.6 ps of setup and +19 ps of hold behind a regular threshold
+# port buffer of 43 ps at a lag of 9 ps, and -7.3 and +17 ps at a lag of 27 ps, where hold repair
+# had put 27 ps in front of it. The walker is therefore aimed 14 ps behind, with its port buffer
+# fixed below, and landed 7 ps behind with +5.7 ps of setup and +17 ps of hold. Bank 3 takes the
+# request lanes from the west column at its north edge, about 350 um away; its inputs missed by
+# 45 ps at sign-off with 25 ps left on its outputs
+set clock_offsets {u_walker 14.0 u_bank3 20.0}
 
 proc clock_sinks {net} {
   set sinks {}
@@ -168,7 +193,7 @@ proc pad_clock {head cell} {
 }
 
 proc level_clock_balance {estimate} {
-  global delay_buffer delay_step block_masters clock_offsets
+  global delay_buffer fine_buffer block_masters clock_offsets
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
@@ -208,12 +233,28 @@ proc level_clock_balance {estimate} {
     dict for {name time} $times {
       set short [expr {$aim - $time}]
       set head [lindex [dict get $groups $name] 0]
-      set count [expr {round($short / $delay_step)}]
+      lassign [pad_counts $short] count fine
       for {set index 0} {$index < $count} {incr index} {
         pad_clock $head $delay_buffer
       }
-      if {$count} { incr padded }
+      for {set index 0} {$index < $fine} {incr index} {
+        pad_clock $head $fine_buffer
+      }
+      if {$count + $fine} { incr padded }
     }
     if {!$padded} break
+  }
+}
+
+# Give the walker's launch grant ready input a low threshold port buffer and keep it, since its
+# window between setup and hold is narrow and the regular threshold buffer alone took 43 ps of it
+proc level_after_port_buffers {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm launch_grant_ready] getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    replace_cell [get_cells [$buffer getName]] BUFx4f_ASAP7_75t_L
+    $buffer setDoNotTouch 1
+    puts "resize: [$buffer getName] on launch_grant_ready is BUFx4f_ASAP7_75t_L, kept"
   }
 }

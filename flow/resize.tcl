@@ -5,6 +5,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 
 # Put a buffer on every port that switches, so that no port meets logic straight
 buffer_ports -inputs -outputs
+if {[llength [info procs level_after_port_buffers]]} {
+  level_after_port_buffers
+}
 
 # Repair slew, load and fanout, which also builds the scan enable tree
 estimate_parasitics -placement
