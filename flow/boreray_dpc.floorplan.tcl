@@ -106,9 +106,10 @@ foreach inst $banks index {0 1 2 3} {
 
 # Each lower bank's responses cross both bank rows on M7, the one layer over the banks, between a
 # driver in the south strip below the bank and a receiver in the north strip above the upper bank,
-# with no repair buffer in between. Repair buffers on these wires had to stand in a channel, so both
-# buses ran up the channel between the bank columns to the response stages in the north strip and
-# overflowed its north end and its crossing with the middle channel
+# with no repair buffer in between but the repair stage's repeaters on the slowest few. Repair
+# buffers on these wires had to stand in a channel, so both buses ran up the channel between the bank
+# columns to the response stages in the north strip and overflowed its north end and its crossing
+# with the middle channel
 set response_driver BUFx12f_ASAP7_75t_L
 set response_receiver BUFx6f_ASAP7_75t_L
 set response_wires {}
