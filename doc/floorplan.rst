@@ -150,9 +150,9 @@ and the responses of all four banks on their way to the crossbar (four times
 286 wires, of which at most about 600 pass any one point). The lower banks'
 responses come up over both bank rows on M7 (see below). The height is the
 sum plus a 2.16 um core margin at each edge, and the width is twice the
-height. From west to east, the walker column, a channel,
-two bank columns with a channel between them and a channel after them leave
-the east strip for the fill port.
+height. From west to east, a strip of 5.2 um for the walker's port buffers,
+the walker column, a channel, two bank columns with a channel between them
+and a channel after them leave the east strip for the fill port.
 
 =================================  ==================
 Die                                534.60 x 267.30 um
@@ -160,7 +160,8 @@ Core                               530.28 x 262.98 um
 Channels between partitions        11.9 um (limit 12)
 North strip                        40 um (at least 20)
 South strip                        24 um
-East strip                         161.0 um
+West strip, beside the walker      5.2 um
+East strip                         155.8 um
 =================================  ==================
 
 The channels are drawn 11.9 um wide, because each partition moves by up to
@@ -195,7 +196,12 @@ about the x axis, so its south pins face the same middle channel, and one run
 of the lower fill half along that channel serves all four banks. The lower
 row's responses leave from its south side and reach the north strip on M7,
 which is the top's only layer over a bank and runs upright. The walker stands
-at the west edge, centred in height, beside the launch and scalar load pins.
+5.2 um from the west edge, centred in height, beside the launch and scalar
+load pins. Its launch pins face the west edge at the height of their ports,
+and the rows of the strip in between hold the ports' buffers. With the
+walker against the edge, those buffers had to stand above its corner, 30 um
+from both the pin and the port, and flat timing missed the launch request
+ready output by 8 ps (record of the walker's launch ports).
 The west column keeps room above it for the request crossbar and below it, in
 the southwest corner, for the clock divider, the reset synchronizers and the
 control registers.
@@ -212,8 +218,13 @@ in rows 9 to 17 um above the upper bank. Both sets are spread bit by bit over
 the bank's width, in the order of the pins, and fixed before global
 placement. The wire between a driver and its receiver is kept from repair,
 so the router takes it straight up over both bank rows on M7, the only layer
-that crosses a bank, for about 210 um. The response stage's ready flop keeps
-its place beside the bank's ``resp_ready`` pin.
+that crosses a bank, for about 220 um. The receiver's own loads, which reach
+up to 250 um along the north strip to the crossbar's nine preload slices, are
+left to repair. After routing, each wire whose receiver sees more than 180 ps
+of slew on the flow's extraction gets a repeater in the middle channel: six
+wires in the layout of commit 56fae48, two of which had read 393 and 338 ps
+at sign-off without one. The response stage's ready flop keeps its place
+beside the bank's ``resp_ready`` pin.
 
 In the earlier layouts both buses ran up the channel between the bank
 columns. The wires themselves could have gone over the banks, but repair put
@@ -356,17 +367,28 @@ north_east     east strip, north end           144
 =============  ==============================  ==================
 
 Every group, that is each tap, each partition pin and the control clock's
-gate, is padded before its tap or pin buffer with BUFx4 (SLVT, about 22 ps
-each at SS) until it lies within 11 ps of the latest group. A tap counts with
-the mean arrival of its registers and the gate with that of the control
-registers. A partition pin counts with its arrival plus the middle of the
-partition's own insertion in its slow timing view (bank 135 to 187 ps,
-walker 102 to 140 ps). The walker and bank 3 are aimed 20 ps later than the
-rest, because their inputs from the top are the late ones (launch grant
-ready into the walker, the request lanes into bank 3's north edge) and their
-outputs have the slack. The pads are SLVT like the tree, so that the groups
-stay together at the fast corner; with regular-threshold pads they lay up to
-70 ps apart there.
+gate, is padded before its tap or pin buffer with BUFx4 and up to three BUFx2
+(both SLVT, taken at 22 and 17 ps each at SS), chosen so that the group lands
+as close as they allow to the latest group. On the routed wires of commit
+56fae48 every group lies within 7 ps of its aim; with BUFx4 alone a group
+could lie up to 11 ps off. A tap counts with the mean arrival of its
+registers and the gate with that of the control registers. A partition pin
+counts with its arrival plus the middle of the partition's own insertion in
+its slow timing view (bank 135 to 187 ps, walker 102 to 140 ps). The pads are
+SLVT like the tree, so that the groups stay together at the fast corner; with
+regular-threshold pads they lay up to 70 ps apart there.
+
+Bank 3 is aimed 20 ps later than the rest, because the request lanes reach
+its north edge from the west column, and its outputs have the slack. The
+walker is aimed 14 ps later. Its launch grant ready input meets 276 ps of
+setup inside it and also a short path to a register, so in flat timing the
+input has a window of only about 20 ps between setup at SS and hold at FF,
+which the walker's clock and the port path both move it through. That input's
+port buffer is a BUFx4f of low threshold, fixed before repair, because the
+regular-threshold buffer that repair left there took 43 ps of the window. At
+a lag of 27 ps hold repair put 27 ps in front of the input and setup missed
+by 7 ps; at 7 ps, the lag of commit 56fae48, setup has +5.7 ps and hold +17
+ps (record of the walker's launch ports).
 
 The balance runs three times: after the tree on the placement's estimate, on
 the global routes, and on the extracted wires of the routed layout. Each step

@@ -88,6 +88,12 @@ top_trunk_signoff             dpc_bank rev. sign-off       +31.0    0        +14
                               B
 top_trunk_signoff             boreray_dpc   sign-off       +8.3     0        +7.9      0 edges    0        5,896 um2    SIGNOFF PASS
                               rev. B
+top_walker_window             boreray_dpc   sign-off       -5.2     -        -         0 edges    -        -            west strip; flat
+                                            checks                                                                      -11.6 ps, 2 slew pins
+top_walker_window             boreray_dpc   sign-off       +15.9    0        -         0 edges    -        38,261 cells flat passes, 3 slew
+                                            checks                                                                      pins
+top_walker_window             boreray_dpc   sign-off       +20.2    0        +8.3      0 edges    0        39,625 cells flat passes, checks
+                                            checks                                                                      pass, commit 56fae48
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
