@@ -7,7 +7,8 @@ set block_libs [lmap block $block_masters { format build/%s/views/%s_%%s.lib $bl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Bar SLVT at the top but for the clock tree's three buffers, because repair otherwise swaps a third of
-# the top's cells to it. The partitions keep theirs.
+# the top's cells to it. The partitions keep theirs. The clock balance puts in its BUFx2 pads over
+# the bar, with a warning each.
 foreach initial {A C D F H I M N O S T X} {
   lappend dont_use_cells ${initial}*_ASAP7_75t_SL
 }
@@ -123,8 +124,8 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_step 22.0
 
 # Pad with up to three smaller buffers of the same threshold voltage beside the larger ones, taken at
-# 17 ps each, so that the groups land within about 7 ps of their aim instead of 11. The walker's launch
-# grant ready input leaves it a window of about 20 ps, and whole steps alone left it 11 ps short
+# 17 ps each, so that a group is left at most 8.5 ps short of its aim instead of 11. The walker's
+# launch grant ready input leaves it a window of about 20 ps, and whole steps alone left it 11 ps short
 set fine_buffer BUFx2_ASAP7_75t_SL
 set fine_step 17.0
 proc pad_counts {short} {
@@ -251,10 +252,12 @@ proc level_clock_balance {estimate} {
 proc level_after_port_buffers {} {
   set block [ord::get_db_block]
   set net [[$block findBTerm launch_grant_ready] getNet]
-  foreach iterm [$net getITerms] {
-    set buffer [$iterm getInst]
-    replace_cell [get_cells [$buffer getName]] BUFx4f_ASAP7_75t_L
-    $buffer setDoNotTouch 1
-    puts "resize: [$buffer getName] on launch_grant_ready is BUFx4f_ASAP7_75t_L, kept"
+  set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "resize: launch_grant_ready meets [llength $loads] cells, not one port buffer"
   }
+  set buffer [[lindex $loads 0] getInst]
+  replace_cell [get_cells [$buffer getName]] BUFx4f_ASAP7_75t_L
+  $buffer setDoNotTouch 1
+  puts "resize: [$buffer getName] on launch_grant_ready is BUFx4f_ASAP7_75t_L, kept"
 }

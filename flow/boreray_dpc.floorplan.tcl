@@ -21,6 +21,7 @@ set core_bottom $core_margin
 set east_strip [expr {$core_width - $west_strip - $walker_width - 2 * $channel - 2 * $bank_width}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, east strip [format %.1f $east_strip] um, north strip [format %.1f $north_strip] um"
 if {$east_strip < 20.0} { error "floorplan: the east strip for the fill port is under 20 um" }
+if {$west_strip - $macro_halo < 3.0} { error "floorplan: the west strip leaves under 3 um beside the walker's halo" }
 
 # Banks in a 2 x 2 array: the upper row upright, the lower row mirrored, so that both rows face the middle
 # channel with the lower half of the fill bus. The upper row's responses, request lanes and upper fill half

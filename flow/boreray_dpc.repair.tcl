@@ -68,10 +68,14 @@ proc repeat_slow_response_wires {} {
   set upper [[$block findInst u_bank2] getBBox]
   set middle [expr {([$lower yMax] + [$upper yMin]) / 2.0 / $dbu}]
   set repeated 0
+  set slowest 0.0
   foreach receiver [$block getInsts] {
     if {![string match *_response_receiver* [$receiver getName]]} continue
     set pin [get_pins [$receiver getName]/A]
-    if {[get_property $pin slew_max] <= $response_repeat_slew} continue
+    if {[get_property $pin slew_max] <= $response_repeat_slew} {
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+      continue
+    }
     lassign [[$receiver findITerm A] getAvgXY] found x y
     set wire [[$receiver findITerm A] getNet]
     set driver [[$wire getFirstOutput] getInst]
@@ -81,7 +85,7 @@ proc repeat_slow_response_wires {} {
     $driver setDoNotTouch 1
     incr repeated
   }
-  puts "repair: $repeated wires over the banks repeated in the middle channel"
+  puts "repair: $repeated wires over the banks repeated in the middle channel, the slowest of the rest at [format %.1f $slowest] ps"
 }
 
 proc level_after_route {} {

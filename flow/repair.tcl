@@ -85,6 +85,11 @@ if {!$needs_repair} {
     set report [open $build/reports/09_repair.drc.rpt]
     set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] { set name }]]
     close $report
+    set names [lmap name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set name
+    }]
     if {![llength $names]} break
     global_route -start_incremental
     foreach name $names {
