@@ -94,6 +94,14 @@ top_walker_window             boreray_dpc   sign-off       +15.9    0        -  
                                             checks                                                                      pins
 top_walker_window             boreray_dpc   sign-off       +20.2    0        +8.3      0 edges    0        39,625 cells flat passes, checks
                                             checks                                                                      pass, commit 56fae48
+release_1_0                   dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS, make
+                                                                                                                        signoff, a96fc8b
+release_1_0                   dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS, same
+release_1_0                   boreray_dpc   sign-off       +20.2    0        +8.3      0 edges    0        5,477 um2    SIGNOFF PASS, same
+release_1_0                   dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        4,054 um2    SIGNOFF PASS, same
+                              B
+release_1_0                   boreray_dpc   sign-off       +20.2    0        +8.3      0 edges    0        5,477 um2    SIGNOFF PASS, same
+                              rev. B
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -9,7 +9,7 @@ Layouts of ``boreray_dpc`` on 21 and 22 December between 23:00 and 00:15, each f
 Starting point
 --------------
 
-On the layout of commit 39ce5f5 flat timing missed setup by 8.0 ps at SS on ``launch_req_ready``. The walker stood against the west edge, so its launch port buffers stood above its corner, 30 um from both the walker's pin and the port. Its launch grant ready input had +5.7 ps of setup and +12.7 ps of hold at FF. The post-route repair inserted 1,779 hold buffers, and a scratch timing of the routed top found all 187 endpoints under that repair's 3 ps margin on the preload outputs (worst -5.7 ps)::
+On the layout of commit 39ce5f5 flat timing missed setup by 8.0 ps at SS on ``launch_req_ready``. The walker stood against the west edge, so its launch port buffers stood above its corner, 15 to 33 um from the walker's pins and as far from the ports. Its launch grant ready input had +5.7 ps of setup and +12.7 ps of hold at FF. The post-route repair inserted 1,779 hold buffers, and a scratch timing of the routed top found all 187 endpoints under that repair's 3 ps margin on the preload outputs (worst -5.7 ps)::
 
   ANA endpoints under 3 ps: 187
   ANA kind port start:top 187
