@@ -348,3 +348,73 @@ These rows review the top's floorplan and clock as changed after the freeze: the
      - The overflow check would have taken the router's singular summary ("1 gcell edge short") as unreadable.
      - The pattern takes the singular too.
      - the check on a stored log with the singular summary
+
+The west strip, the walker's clock and the response wires
+---------------------------------------------------------
+
+These rows review the top's floorplan and clock as changed by commits 4072b45 to 56fae48: the strip of rows between the west edge and the walker, the fixed port buffer on ``launch_grant_ready``, the walker's aim and the two pad sizes of the balance, the dont_touch on the lower banks' response wires with the repeaters after routing, the re-route of nets with router violations and the extra hold asked of the preload outputs on the global routes. The review read the commits, the routed top of commit 56fae48 (final.def and final.v), the sign-off command's partial run and the flat checks on it, and timed all 570 response receivers on both the flow's and the sign-off's extraction. It did not read the databases, and did not check the sign-off groups that the partial run left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 57
+     - low
+     - The 72 launch port buffers sit in the strip, each within 0.31 um in height of its walker pin (``launch_grant_ready``: port at x 0.03 um, buffer at 2.75 um, pin at 7.43 um). The strip's 254 rows are 4.21 um wide, end 1.02 um short of the walker and have a tap at each end, so 4.0 um is usable. Nothing fails if that width shrinks to nothing, and the buffers would then drift back to the walker's corner unseen.
+     - The floorplan stops when the strip leaves under 3 um beside the walker's halo (commit e259d9e, tried at a strip of 3.5 um).
+     - flat timing, release run (the launch ports' slack)
+   * - 58
+     - low
+     - Commit db05e52 uses the strip's width, which only commit 9577297 sets, so a checkout of db05e52 alone stops at the floorplan.
+     - None: the history stays. Both commits lie before every run recorded.
+     - -
+   * - 59
+     - low
+     - The dont_touch now sits on the wire over the banks: 564 receivers are driven straight by their driver and 6 by a repeater, and no repair buffer stands on a wire. The six repeaters stand in the middle channel within 0.054 um of their receiver's x, inside the bank columns, so none reaches the channels' crossing. Their number has no cap, and the wires stay free in the repaired database for any later repair.
+     - None yet.
+     - sign-off electrical and routing, release run
+   * - 60
+     - medium
+     - The repeat threshold of 180 ps on the flow's extraction was set on the layout that it repairs. Sign-off's slew is 0.92 to 1.73 times the flow's on these wires. The slowest unrepeated receiver reads 179.7 ps in the flow and 276 ps at sign-off, and at the largest ratio a wire just under the threshold would reach about 311 ps against 320 ps.
+     - The repair stage prints the slowest wire that it leaves (179.8 ps, commit e259d9e). The threshold stays, and deciding on sign-off's extraction is open.
+     - sign-off electrical, release run
+   * - 61
+     - medium
+     - The window of ``launch_grant_ready`` (23 ps between flat setup at SS and flat hold at FF) is seen only by flat timing. Sign-off through the walker's timing view reads 14.5 ps more setup there. One BUFx2 pad less on the walker's pin would take flat setup to -8.7 ps, and the balance may leave a group up to 8.5 ps short of its aim. The revision B banks with this top give +5.4 ps of flat setup and +8.2 ps of flat hold, so row 51's miss no longer occurs.
+     - ``make signoff`` runs flat timing on both revisions. No guard in the flow, and no change inside the walker to widen the window.
+     - make check-flat and checks-revb, release run
+   * - 62
+     - low
+     - The pad choice takes BUFx4 and BUFx2 at 22 and 17 ps and may leave a group 8.5 ps short; on the routed wires they add about 21 and 15.5 ps. The documents said "about 7 ps", which is what this layout shows but not the bound.
+     - The floorplan document gives the bound and the measured pads.
+     - -
+   * - 63
+     - low
+     - The 37 BUFx2 pads are SLVT cells on the top's dont_use list and go in over it with a warning each, while the settings' comment names only the tree's buffers as SLVT.
+     - The settings' comment names the pads (commit e259d9e). The SLVT share stays 1.3% at the top.
+     - flow finish report
+   * - 64
+     - medium
+     - The step that fixes the ``launch_grant_ready`` port buffer has no guard: with no port buffer it would replace the walker's own master, and with several loads it would make each a BUFx4f.
+     - The step stops unless the port meets exactly one buffer (commit e259d9e); run on the placement before port buffering, it stops as it should.
+     - the guard on the placed top of commit 56fae48
+   * - 65
+     - low
+     - The re-route of nets with router violations would spend its three rounds on a violation between supply wires, and a clock net that it routes again is not balanced again. Its parsing takes bracketed and escaped names.
+     - Supply nets are skipped (commit e259d9e). A clock net routed again is still not balanced again.
+     - -
+   * - 66
+     - low
+     - The extra hold asked of the preload outputs stays in the global-route stage and does not reach sign-off's constraints (min output delay 0 there). The commit's figure of -4.4 to +0.3 ps credits it with the effect of all four changes: without the west strip the routed hold read -5.6 ps.
+     - The record of the walker's launch ports says that it helped only with the strip.
+     - -
+   * - 67
+     - low
+     - The floorplan document's tap and clock tables and the specification's physical plan still gave the layout of commit 39ce5f5 and a walker at the west edge.
+     - The specification gives the strip, and the floorplan document's figures follow the release run.
+     - -

@@ -134,10 +134,10 @@ Checked on the last run:
 - ``eco-bench``: all 12 runs pass on the revision B RTL, as they do on the revision A RTL with the same testbench.
 - Lint of the whole design with the patched bank.
 
-- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit 39ce5f5).
-- Flat timing and the clock check of the top of commit 39ce5f5 with the revision B bank's sign-off netlist and parasitics: the clock check passes (flat skew 89.9 ps at SS), hold is met in both modes at SS and FF, and setup misses by 12.6 ps at SS on the walker's launch request ready output, the same path that misses in revision A.
+- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit a96fc8b, ``make signoff`` from a clean checkout).
+- ``make checks-revb`` in the same run: flat timing passes in both modes at SS and FF with the revision B bank's sign-off netlist and parasitics (setup +5 ps at SS, hold +8 ps at FF, both in the functional mode), the clock check passes (flat skew 75.1 ps at SS), and the control outputs are known after reset on the final netlists with the revision B bank. On the top of commit 39ce5f5, flat setup had missed by 12.6 ps on the walker's launch request ready output.
 
-- Sign-off of the revision B bank and top: SIGNOFF PASS for both, whole runs started at commit 7aa931d (record of the top's whole sign-off with the clock trunk).
+- Sign-off of the revision B bank and top: SIGNOFF PASS for both in ``make signoff`` from a clean checkout at commit a96fc8b, where ``make eco eco-top`` rebuilt revision B on the routed revision A bank (138 cells added, 0 moved; record of the release run).
 
 Not checked here: the testbench on the ECO netlist.
 

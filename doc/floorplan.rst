@@ -199,8 +199,8 @@ which is the top's only layer over a bank and runs upright. The walker stands
 5.2 um from the west edge, centred in height, beside the launch and scalar
 load pins. Its launch pins face the west edge at the height of their ports,
 and the rows of the strip in between hold the ports' buffers. With the
-walker against the edge, those buffers had to stand above its corner, 30 um
-from both the pin and the port, and flat timing missed the launch request
+walker against the edge, those buffers had to stand above its corner, 15 to
+33 um from the pin and as far from the port, and flat timing missed the launch request
 ready output by 8 ps (record of the walker's launch ports).
 The west column keeps room above it for the request crossbar and below it, in
 the southwest corner, for the clock divider, the reset synchronizers and the
@@ -353,24 +353,25 @@ after the banks' registers.
 
 =============  ==============================  ==================
 Tap            Place                           Clock pins (commit
-                                               39ce5f5)
+                                               a96fc8b)
 =============  ==============================  ==================
-south          south strip, between the        344
+south          south strip, between the        299
                walker and column channels
-west_low       west column, lower row          174
-west_high      west column, upper row          104
-north_west     north strip, west end           137
-north_a        north strip, west half          2,035
-north_b        north strip, east half          1,670
-east           east strip, at the fill port    1,413
-north_east     east strip, north end           144
+west_low       west column, lower row          202
+west_high      west column, upper row          232
+north_west     north strip, west end           15
+north_a        north strip, west half          2,046
+north_b        north strip, east half          1,669
+east           east strip, at the fill port    1,410
+north_east     east strip, north end           148
 =============  ==============================  ==================
 
 Every group, that is each tap, each partition pin and the control clock's
 gate, is padded before its tap or pin buffer with BUFx4 and up to three BUFx2
-(both SLVT, taken at 22 and 17 ps each at SS), chosen so that the group lands
-as close as they allow to the latest group. On the routed wires of commit
-56fae48 every group lies within 7 ps of its aim; with BUFx4 alone a group
+(both SLVT), chosen so that the group lands as close as they allow to the
+latest group. The choice takes them at 22 and 17 ps, so a group may be left up
+to 8.5 ps short; on the routed wires of commit 56fae48 they add about 21 and
+15.5 ps, and every group lies within 7 ps of its aim. With BUFx4 alone a group
 could lie up to 11 ps off. A tap counts with the mean arrival of its
 registers and the gate with that of the control registers. A partition pin
 counts with its arrival plus the middle of the partition's own insertion in
@@ -383,7 +384,9 @@ its north edge from the west column, and its outputs have the slack. The
 walker is aimed 14 ps later. Its launch grant ready input meets 276 ps of
 setup inside it and also a short path to a register, so in flat timing the
 input has a window of only about 20 ps between setup at SS and hold at FF,
-which the walker's clock and the port path both move it through. That input's
+which the walker's clock and the port path both move it through (23 ps on
+the layout of commit 56fae48). One BUFx2 pad more or less on the walker's pin
+moves the input's flat setup by about 14 ps at SS. That input's
 port buffer is a BUFx4f of low threshold, fixed before repair, because the
 regular-threshold buffer that repair left there took 43 ps of the window. At
 a lag of 27 ps hold repair put 27 ps in front of the input and setup missed
@@ -406,21 +409,22 @@ partition, 595 ps in all, 714 ps through the divider and 100 ps of flat skew.
 
 ==========================================  ==================
 Clock figure (flat check, SS, midway)       Layout of commit
-                                            39ce5f5
+                                            a96fc8b
 ==========================================  ==================
-``clk`` to the bank clock pins              335.9 to 361.4 ps
-``clk`` to the walker clock pin             400.6 ps
-Latest insertion inside a bank              193.7 to 203.3 ps
+``clk`` to the bank clock pins              315.2 to 342.2 ps
+``clk`` to the walker clock pin             361.7 ps
+Latest insertion inside a bank              193.7 to 196.2 ps
 Latest insertion inside the walker          142.5 ps
-Latest core register                        563.0 ps
-Latest control register                     478.2 ps
-Flat skew of the core clock                 89.8 ps
+Latest core register                        538.4 ps
+Latest control register                     467.1 ps
+Flat skew of the core clock                 75.0 ps
 ==========================================  ==================
 
-At FF the same check reads 212.5 to 238.6 ps at the bank pins, 258.0 ps at
-the walker's, 366.5 ps at the latest core register and a flat skew of 63.8
-ps. The memories' clock pins inside the partitions arrive from 516.5 to
-563.0 ps at SS.
+These figures come from ``make signoff`` run from a clean checkout at commit
+a96fc8b. At FF the same check reads 197.7 to 220.8 ps at the bank pins, 230.4
+ps at the walker's, 343.7 ps at the latest core register and a flat skew of
+52.5 ps. The memories' clock pins inside the partitions arrive from 495.8 to
+538.4 ps at SS. With the revision B banks the flat skew is 75.1 ps at SS.
 
 Every level's tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12). At the top
 these and the pads are the only SLVT cells that repair may add, because
@@ -460,8 +464,8 @@ partition's clock pin, so the top can have 60% behind it for its wires,
 crossbars and registers. The bank's ``resp_ready`` closes the return
 crossbar's loop and the walker's table responses come through that crossbar,
 so they get 60% too. The launch ports run from the top's west pins straight to
-the walker, which stands against the west edge, so the walker takes the top's
-own budget and 30 ps for the wire in between. Every budget is counted from the
+the walker, which stands 5.2 um from the west edge, so the walker takes the
+top's own budget and 30 ps for the wire and port buffer in between. Every budget is counted from the
 mean clock arrival at the partition's registers. The minimum delay is 0 at
 every port, so that each partition repairs hold against a top register
 clocked at its own mean arrival. Test mode and scan enable are static in both

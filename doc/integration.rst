@@ -138,13 +138,13 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
      - +31.0 ps, +14.9 ps
      - the banks' whole sign-off runs
    * - top setup at SS, hold at FF
-     - +10.1 ps, +7.9 ps
-     - +8.3 ps, +7.9 ps
+     - +20.2 ps, +8.3 ps
+     - +20.2 ps, +8.3 ps
      - the tops' whole sign-off runs
-   * - flat setup across the levels, SS func
-     - -8 ps
-     - -12.6 ps
-     - ``make check-flat``, on the walker's ``launch_req_ready`` output in both
+   * - flat setup at SS and hold at FF across the levels, func
+     - +6 ps, +8 ps
+     - +5 ps, +8 ps
+     - ``make check-flat`` and ``make checks-revb``
    * - longest bank chain
      - 202 flops
      - 203 flops
@@ -152,14 +152,14 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
    * - sign-off
      - SIGNOFF PASS at every level
      - SIGNOFF PASS for the bank and the top
-     - whole runs started at commit fd9287b (revision A) and 7aa931d (revision B)
+     - ``make signoff`` from a clean checkout at commit a96fc8b
 
-The whole runs are those of the run record Top: whole sign-off of the layout with the clock trunk, which also gives their commands. The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
+The whole runs are those of ``make signoff`` at commit a96fc8b (run record Release 1.0), which also gives their commands. The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
 
 Clocks and resets
 -----------------
 
-Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 39ce5f5 the core registers of the whole block are clocked from about 473 to 563 ps after ``clk`` at SS (flat check, midway between early and late arrival), the control registers at about 478 ps, and the flat skew is 89.8 ps. At FF the core registers are clocked from about 303 to 367 ps after ``clk``, with a flat skew of 63.8 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
+Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit a96fc8b (``make signoff`` from a clean checkout) the core registers of the whole block are clocked from about 463 to 538 ps after ``clk`` at SS (flat check, midway between early and late arrival), the latest control register at 467 ps, and the flat skew is 75.0 ps. At FF the core registers are clocked from about 291 to 344 ps after ``clk``, with a flat skew of 52.5 ps. The revision B banks give the same figures within 0.1 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
 
 Port timing
 -----------
@@ -203,7 +203,7 @@ Each level's chain list in the hand-off gives every flop with its chain, its sca
 Outline and pins
 ----------------
 
-The top is 534.6 x 267.3 um. The walker sits at the west edge and the four banks form a 2 x 2 array east of it, the upper row unmirrored and the lower row mirrored about the x axis, with 12 um channels. Launch, grant and scalar-load pins are on the west edge, preload pins on the north edge in nine groups over the upper banks, fill pins on the east edge, and control, clock, reset and test pins on the south edge, with ``clk`` at the southwest corner.
+The top is 534.6 x 267.3 um. The walker sits 5.2 um from the west edge, with its launch ports' buffers in the strip between, and the four banks form a 2 x 2 array east of it, the upper row unmirrored and the lower row mirrored about the x axis, with 12 um channels. Launch, grant and scalar-load pins are on the west edge, preload pins on the north edge in nine groups over the upper banks, fill pins on the east edge, and control, clock, reset and test pins on the south edge, with ``clk`` at the southwest corner.
 
 Figures that rest on the SRAM views
 -----------------------------------

@@ -245,7 +245,7 @@ A link's budget holds for its ready and credit signals too. Every port is driven
 Physical plan
 -------------
 
-The top is 2:1, with channels of at most 12 um between partitions. The four banks form a 2 x 2 array, the upper row unmirrored and the lower row mirrored about the x axis, so that each row's response and request pins face its own strip. Mirroring cannot make every bank face both the north crossbar and the east fill port, so the lower banks' responses cross both bank rows on M7, between drivers below the lower bank and receivers above the upper bank, and the fill bus runs along the strips and the middle channel (the floorplan document derives the pins). The walker sits at the west edge beside the launch and scalar-load pins. The top's own logic sits in a strip at least 20 um high along the north edge (return crossbar and preload registers), at the east edge (fill port) and at the southwest corner (clock divider, resets, control). The north strip also carries the horizontal response wires, because the top's only layer over a bank is M7, which runs vertically.
+The top is 2:1, with channels of at most 12 um between partitions. The four banks form a 2 x 2 array, the upper row unmirrored and the lower row mirrored about the x axis, so that each row's response and request pins face its own strip. Mirroring cannot make every bank face both the north crossbar and the east fill port, so the lower banks' responses cross both bank rows on M7, between drivers below the lower bank and receivers above the upper bank, and the fill bus runs along the strips and the middle channel (the floorplan document derives the pins). The walker sits by the west edge beside the launch and scalar-load pins, with a strip of rows between it and the edge for its launch ports' buffers. The top's own logic sits in a strip at least 20 um high along the north edge (return crossbar and preload registers), at the east edge (fill port) and at the southwest corner (clock divider, resets, control). The north strip also carries the horizontal response wires, because the top's only layer over a bank is M7, which runs vertically.
 
 A bank core is 3:2 at 52% utilization. Its two data macros sit against the west and east edges with their pin edges facing the centre. The tag and check macros sit between them beside the data macros' address pins, and the compare, fill encode and correct logic fills the centre channel. The walker core is square at 54%.
 
