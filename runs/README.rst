@@ -102,6 +102,8 @@ release_1_0                   dpc_bank rev. sign-off       +31.0    0        +14
                               B
 release_1_0                   boreray_dpc   sign-off       +20.2    0        +8.3      0 edges    0        5,477 um2    SIGNOFF PASS, same
                               rev. B
+release_1_0                   all five      sign-off       as above -        as above  -          -        -            SIGNOFF PASS with
+                                            --release                                                                   --release at each
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -53,7 +53,22 @@ Project checks in make signoff
 
 Flat timing, which missed by 8 ps on the layout of commit 39ce5f5 (12.6 ps with the revision B banks), passes in both modes at SS and FF in both revisions, so its row leaves signoff/pending.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml -j 12 --release`` on each of the five configurations, one after the other, from 01:51 to 02:59 on 22 December, on the build of the run above. The bank's run started at commit 16dcd72 and the others at commit aa71a98; the commits between change only documents, records, flow guards that rebuild the same layouts bit for bit (commit e259d9e) and signoff/pending, which lost its one project row. Each run compared its figures with runs/signoff.csv and passed that comparison::
+
+  PASS  record       19 of 19 items passed          (bank; walker the same)
+  SIGNOFF PASS dpc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dpc_walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed          (top; both revision B runs the same)
+  SIGNOFF PASS boreray_dpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS dpc_bank-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS boreray_dpc-revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The runs took 8, 5, 22, 9 and 24 minutes. No configuration lists a fault of its own, so the release bar on faults had nothing to judge.
+
 What was not checked
 --------------------
 
-Paths through the SRAMs rest on their typical-only views, and their figures are estimates; the partitions' power in the top's figures is what their own runs give. The 927 hold buffers that the post-route repair put into the top (one endpoint under its margin) were not counted against the crossing of the channels. CI was not part of this run.
+Paths through the SRAMs rest on their typical-only views, and their figures are estimates; the partitions' power in the top's figures is what their own runs give. The 927 hold buffers that the post-route repair put into the top (one endpoint under its margin) were not counted against the crossing of the channels. CI was not part of these runs; it ran afterwards from a fresh clone (see the README).

@@ -4,48 +4,46 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status:** Revision A is signed off at every level: SIGNOFF PASS for the bank and the walker (whole runs started at commit fd9287b on the layouts of commit 5b06a45, rebuilt bit for bit) and for the top (whole run started at commit fd9287b on the layout of commit 39ce5f5). Revision B is signed off as well: SIGNOFF PASS for its bank and for its top, the same top layout merged with the revision B banks by `make eco eco-top` (whole runs started at commit 7aa931d). The project's flat timing check misses setup by 8 ps on one endpoint (open, see below), and hold after routing is still mended in bulk. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
+**Status:** Signed off at every level in both revisions. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit a96fc8b on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO), gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B, and the project's checks passed on both revisions: scan shift through every chain, known control outputs after reset, flat timing across the three levels, clock insertion and skew, floorplan and scan targets, and the hand-off files. Release 1.0 followed on the same build: `signoff run signoff/NAME.toml --release` on each of the five configurations gave SIGNOFF PASS, each comparing its figures with the record of that run. CI (`.ci/run`) passed from a fresh clone in 10 minutes. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
 
-**Release:** not made yet. Release 1.0 will be listed here with its commit when it is made.
+**Release:** 1.0, made from the build of commit a96fc8b by `make signoff` and the five release runs of 22 December (record [release_1_0.rst](runs/release_1_0.rst)). The commits after a96fc8b that the release includes change documents, records, the emptied signoff/pending and, in commit e259d9e, guards and comments of the flow that rebuild the same layouts bit for bit (top final.def f8c94d08, bank 2eaf4c63, walker 3393cca6).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commits given there; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates. The top's figures come from the whole run `signoff run signoff/boreray_dpc.toml -j 12 --record` on the layout of commit 39ce5f5 ("top run" below) and from the project's checks on the same layouts.
+Every figure below comes from that `make signoff` run at commit a96fc8b (its whole `signoff run ... -j 12 --record` of each configuration and its project checks), unless the last column names another run; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates. The run is recorded in [release_1_0.rst](runs/release_1_0.rst).
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | +10.1 ps (revision B +8.3 ps) | whole sign-off runs: bank commit e17fdd5, revision B 68bc35b, walker 5779a1b; top run |
-| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | +7.9 ps, both modes | as above |
-| flat timing across the levels | 0 ps setup and hold, both modes, SS and FF | | | hold met everywhere (+4 ps worst, FF shift); setup -8 ps at SS func on one endpoint, the walker's launch request ready output (open) | `make check-flat` on the sign-off netlists and parasitics of the runs above |
-| hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the top run |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | +20.2 ps (revision B +20.2 ps) | whole runs |
+| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | +8.3 ps, both modes (B +8.3 ps) | whole runs |
+| flat timing across the levels | 0 ps setup and hold, both modes, SS and FF | | | setup +6 ps at SS and hold +8 ps at FF in the functional mode, +343 ps and +8 ps in shift; revision B +5 ps and +8 ps | `make check-flat`, `make checks-revb` |
+| hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the top's whole run |
 | hit latency | at most 9 cycles | | | 9 | as above |
-| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25); revision B's whole run at commit 68bc35b meets its goals |
-| clock insertion | 595 ps to a register, 260 ps inside a partition, 595 ps less the partition's own insertion to its pin (bank 401 ps, walker 452 ps) | 194 to 203 ps inside | 143 ps inside | 563 ps to the latest register; 336 to 361 ps to the bank pins, 401 ps to the walker's pin | `make check-clock` at SS on the sign-off netlists and parasitics of the runs above |
-| skew | 100 ps flat | 26 ps | 15 ps | 89.8 ps flat at SS, 63.8 ps at FF | partitions: their whole runs; flat: `make check-clock` as above |
-| port-register skew | 45 ps around the mean | passes (B passes) | passes | passes | clocks check of the runs above |
-| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um; die area at most 13,040, 4,415 and 142,900 um2 | 139.5 x 93.4 um, 51.9%, 13,035.5 um2 | 66.4 x 66.4 um, 53.9%, 4,411.6 um2 | 534.6 x 267.3 um, channels 11.9 um, 142,898.6 um2 | `make check-floorplan` on the layouts of commits 19ae3d4 (partitions) and 39ce5f5 (top) |
-| global route | no gcell edge short of tracks | 0 | 0 | 0 | flow, layouts above |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists of the layouts above; `make check-scan-boreray_dpc` passes on the final netlists of commit 39ce5f5 |
-| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.9% | flow finish reports of the layouts above |
-| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.61% with the partitions counted | whole runs above; top run |
-| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% | whole runs above; top run |
-| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 93.3% and 80% | as above |
-| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | clean (133,817 markers in rules that stock blocks break too, not judged); no router violation; layout against netlist clean | whole runs above; top run |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run, commit 68bc35b (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | PASS | PASS, and PASS for B | whole runs started at commits fd9287b (revision A) and 7aa931d (revision B) |
+| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25) |
+| clock insertion | 595 ps to a register, 260 ps inside a partition, 595 ps less the partition's own insertion to its pin (bank 401 ps, walker 452 ps) | 194 to 196 ps inside | 143 ps inside | 538 ps to the latest register; 315 to 342 ps to the bank pins, 362 ps to the walker's pin | `make check-clock` at SS |
+| skew | 100 ps flat | 26 ps | 15 ps | 75.0 ps flat at SS (B 75.1 ps), 52.5 ps at FF | partitions: whole runs; flat: `make check-clock` |
+| port-register skew | 45 ps around the mean | passes (B passes) | passes | passes (B passes) | clocks check of the whole runs |
+| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um; die area at most 13,040, 4,415 and 142,900 um2 | 139.5 x 93.4 um, 51.9%, 13,035.5 um2 | 66.4 x 66.4 um, 53.9%, 4,411.6 um2 | 534.6 x 267.3 um, channels 11.9 um, 142,898.6 um2 | `make check-floorplan` |
+| global route | no gcell edge short of tracks | 0 | 0 | 0 | flow |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists; `make check-scan` and `make eco-scan-top` shift every chain |
+| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.3% | flow finish reports |
+| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.61% with the partitions counted (B 0.61%) | whole runs |
+| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% (B 99.6% and 99.3%) | whole runs |
+| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 93.3% and 80% (B 93.3% and 75%) | whole runs |
+| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | clean in both revisions (134,254 markers in rules that stock blocks break too, not judged); no router violation | whole runs |
+| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run (goal eco_cells_added_or_moved) |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | PASS | PASS, and PASS for B | whole runs |
 
-The runs are recorded in [runs/](runs/README.rst): the bank's in [dpc_bank_signoff_repeat.rst](runs/dpc_bank_signoff_repeat.rst), the walker's in [dpc_walker_port_cases_signoff.rst](runs/dpc_walker_port_cases_signoff.rst), the top's in [top_trunk_signoff.rst](runs/top_trunk_signoff.rst), with the trials that led to its layout in [top_clock_trunk.rst](runs/top_clock_trunk.rst). runs/signoff.csv holds the figures of the whole runs made with `--record`, the latest of each configuration. The partitions' layouts are those of commit 5b06a45, rebuilt bit for bit from the present scripts.
+The layouts are bank final.def 2eaf4c63 (25,236 cells), walker 3393cca6 (15,038 cells) and top f8c94d08 (39,625 cells); the partitions' are those of commit 5b06a45, rebuilt bit for bit. The runs table and the records are in [runs/](runs/README.rst); the trials that led to the top's present layout are in [top_walker_window.rst](runs/top_walker_window.rst) and [top_clock_trunk.rst](runs/top_clock_trunk.rst). runs/signoff.csv holds the figures of the latest whole run of each configuration made with `--record`.
 
 The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 534.600 x 267.300 um (142,898.6 um2), core 530.280 x 262.980 um (139,453.0 um2).
 
 ## Open items
 
-- **Flat timing.** Across the three levels, setup misses by 8 ps at SS in the functional mode on one endpoint, from the walker's `held_count` register to the `launch_req_ready` port (12.6 ps with the revision B banks). The walker stands against the west edge with no row beside it, so the port buffers of its launch ports stand beyond its corner, about 30 um from both the pin and the port. That output and the walker's launch grant ready input share the walker's clock, and their slacks add up to about -2 ps whatever the walker's clock offset. Moving the walker a few microns off the edge, or the launch ports to its corner, is the next step. The top's own sign-off, which times the partitions by their views, meets setup there.
-- **Hold after routing** is still mended in bulk: the repair stage inserted 1,779 hold buffers on the routed top (187 endpoints under its margin of 3 ps), which the router placed without a violation.
-- **Revision B top:** signed off on the present layout (SIGNOFF PASS, setup +8.3 ps). Flat timing misses as in revision A (12.6 ps on the same walker output); the clock check and scan shift through all 156 chains pass.
-- **Release:** release 1.0 is not made, and `make signoff` was not run from a clean checkout: the layouts were built by `make` in a build folder that held earlier results, the partitions' rebuilt bit for bit. The hand-off views of both revisions are built by `make handoff` from those layouts (see the integration notes).
-- **Response wires:** the lower banks' response buses cross both bank rows on M7 between fixed drivers and receivers, and a change to them is the first thing to check against the slew limit and the `resp_valid` loop through the north strip (design review rows 44 and 54).
-- **Sign-off tool:** nothing found wrong with the command.
+- **Hold after routing** is still mended in bulk: the post-route repair inserted 927 hold buffers into the top (1,779 on the layout of commit 39ce5f5), although only one endpoint lay under its margin of 3 ps, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them. Where those buffers stand against the crossing of the channels was not counted.
+- **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it. It meets both by +5.7 and +17.4 ps; one clock pad more or less on the walker's pin moves its setup by about 14 ps (design review row 61).
+- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow and 276 ps at sign-off (design review row 60).
+- **Sign-off tool:** nothing found wrong with the command, and signoff/pending holds no row.
 
 ## Using the repository
 
@@ -55,10 +53,12 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 |---|---|
 | `make` or `make handoff` | builds every level of both revisions to GDS and copies the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, chain list) into `build/handoff/revision_a/<level>` and `build/handoff/revision_b/<level>` |
 | `make check-handoff` | lists the hand-off tree and fails when any of its files is missing or empty (outside CI) |
-| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (about 12 minutes from an empty build folder, set by the testbench's mutants) |
+| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (10 minutes 8 seconds from a fresh clone with an empty HOME at commit aa71a98, 11 passed; the testbench's mutants set the time) |
 | `make eco eco-top` | revision B of the bank by ECO on the routed revision A bank, and the top merged with it |
-| `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks; `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
+| `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks on both revisions and `check-handoff` (1 h 17 min from an empty build folder with `THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`); `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
+| `signoff run signoff/NAME.toml --release` | the release bars on one configuration, after a whole run with `--record`; the command refuses `--release` and `--record` together |
 | `make checks` | the project's own checks: scan shift of every chain, known outputs after reset, flat timing, clock insertion and skew, floorplan and scan targets |
+| `make checks-revb` | the ECO's equivalence and scan shift, then flat timing, the clock check and known outputs after reset with the revision B banks |
 | `make model` | the protocol models in Murphi (needs the Debian package `rumur`; outside CI) |
 | `scripts/run_bench.sh` | the twelve testbench runs in Verilator or the simulator |
 
