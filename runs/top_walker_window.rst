@@ -58,6 +58,8 @@ The slew misses of runs 3 and 7 were receivers' loads up to 250 um along the nor
 
 The extra hold asked of the preload outputs on the global routes helped only with the west strip (runs 3, 6 to 10). In run 10 the routed top's worst hold before the post-route repair is +0.3 ps and one endpoint is under that repair's margin of 3 ps, but the repair still inserted 927 hold buffers, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them. That padding was left in place; it stays an open item.
 
+One more trial (run 11) followed the release, on a working copy of commit 4fbbda3: a hold margin of 12 ps instead of 5 in the global-route stage of the top, and the post-route hold repair told to mend only the endpoints under its margin. The global-route stage then inserted 2,082 hold buffers in its last pass (1,926 before), the routed hold before the post-route repair was +1.5 ps, and that repair inserted one hold buffer and routed 31 nets again (927 and 1,618 in run 10). The sign-off command's partial run passed slack (+11.1 ps setup, +10.6 ps hold), electrical and parasitics, but flat timing missed setup by 2.3 ps at SS on ``fill_rsp_data[455]``, an input whose path now held two hold buffers of the higher margin (35.7 and 31.0 ps), and flat hold at FF fell to +5 ps. It was not adopted; a margin that rises only where the routed hold falls, such as the preload outputs, is the next step.
+
 What was not checked
 --------------------
 
