@@ -40,10 +40,10 @@ The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core
 
 ## Open items
 
-- **Hold after routing** is still mended in bulk: the post-route repair inserted 927 hold buffers into the top (1,779 on the layout of commit 39ce5f5), although only one endpoint lay under its margin of 3 ps, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them. Where those buffers stand against the crossing of the channels was not counted. A trial after the release with a 12 ps hold margin on the global routes and a post-route repair of the missing endpoints only cut that repair to one buffer, but flat setup then missed by 2.3 ps on a fill response input behind the new hold buffers (record of the walker's launch ports, run 11); it was not adopted.
-- **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it. It meets both by +5.7 and +17.4 ps; one clock pad more or less on the walker's pin moves its setup by about 14 ps (design review row 61).
-- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow and 276 ps at sign-off (design review row 60).
-- **Sign-off tool:** nothing found wrong with the command, and signoff/pending holds no row.
+- **Hold after routing** is still mended in bulk: the post-route repair inserted 927 hold buffers into the top in `make signoff` at commit a96fc8b (1,779 on the layout of commit 39ce5f5, top run of that commit), although only one endpoint lay under its margin of 3 ps, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them (`make check-flat` in the same run). The issue's aim of a residue of a few dozen cells is missed, and the row post_route_hold_repair in signoff/pending gives it. Where those buffers stand against the crossing of the channels was not counted. A trial after the release with a 12 ps hold margin on the global routes and a post-route repair of the missing endpoints only cut that repair to one buffer, but flat setup then missed by 2.3 ps on a fill response input behind the new hold buffers (record of the walker's launch ports, run 11); it was not adopted.
+- **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it. It meets both by +5.7 and +17.4 ps (flat timing of the layout of commit a96fc8b, which `make signoff` rebuilt bit for bit from the trial of commit 56fae48, record of the walker's launch ports, run 10); one clock pad more or less on the walker's pin moves its setup by about 14 ps (design review row 61).
+- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow and 276 ps in the sign-off command's extraction, on the same layout (design review row 60); the limit of 320 ps is met.
+- **Sign-off tool:** nothing found wrong with the command. signoff/pending holds no row of the command's own checks; its one project row is the post-route hold repair above.
 
 ## Using the repository
 
