@@ -6,7 +6,7 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 **Status:** Signed off at every level in both revisions. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit a96fc8b on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO), gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B, and the project's checks passed on both revisions: scan shift through every chain, known control outputs after reset, flat timing across the three levels, clock insertion and skew, floorplan and scan targets, and the hand-off files. Release 1.0 followed on the same build: `signoff run signoff/NAME.toml --release` on each of the five configurations gave SIGNOFF PASS, each comparing its figures with the record of that run. CI (`.ci/run`) passed from a fresh clone in 10 minutes. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43).
 
-**Release:** 1.0 is commit ba1ab5b, made from the build of commit a96fc8b by `make signoff` and the five release runs of 22 December (record [release_1_0.rst](runs/release_1_0.rst)). The commits after a96fc8b that the release includes change documents, records, the emptied signoff/pending and, in commit e259d9e, guards and comments of the flow that rebuild the same layouts bit for bit (top final.def f8c94d08, bank 2eaf4c63, walker 3393cca6).
+**Release:** 1.0 is commit ba1ab5b, made from the build of commit a96fc8b by `make signoff` and the five release runs of 22 December (record [release_1_0.rst](runs/release_1_0.rst)). The commits after a96fc8b that the release includes change documents, records, signoff/pending (its flat timing row removed before the release runs, and the post-route hold repair row added after them) and, in commit e259d9e, guards and comments of the flow that rebuild the same layouts bit for bit (top final.def f8c94d08, bank 2eaf4c63, walker 3393cca6).
 
 ## Targets and results
 
