@@ -1,8 +1,12 @@
 # Top repair settings
 
-# Mend hold to a small margin only: at 10 ps the repair put 1,380 hold buffers into the routed top and
-# touched 2,279 nets, whose new routes left 1,079 violations
-set repair_hold_margin 3
+# Mend hold on the routed wires to 9 ps, only at the ends under that margin. The stages before routing
+# leave one end under 3 ps, three under 6 ps and seven under 9 ps here. Repaired to 3 or 6 ps, flat
+# timing at FF read +4 ps of hold at the control registers (u_control), against +8 ps with the
+# margin of 9 ps, which the hold repair before routing also kept in the routed top of commit a96fc8b
+# by padding every narrowly met end (927 hold buffers). Padding the whole top at 10 ps had put
+# 1,380 hold buffers into it and touched 2,279 nets, whose new routes left 1,079 violations
+set repair_hold_margin 9
 set repair_route_iterations 20
 
 # Balance the clock a third time on the routed wires, whose trunks came out 18 to 46 ps faster than on
@@ -86,6 +90,37 @@ proc repeat_slow_response_wires {} {
     incr repeated
   }
   puts "repair: $repeated wires over the banks repeated in the middle channel, the slowest of the rest at [format %.1f $slowest] ps"
+}
+
+# Count the cells that the repair on the routed wires added in the channel between the bank columns
+# and the middle channel, each between the banks' edges, and in the crossing of the two, the most
+# crowded gcells of the top. The response repeaters stand in the middle channel on purpose
+proc level_added_cells {added} {
+  set block [ord::get_db_block]
+  set lower_west [[$block findInst u_bank0] getBBox]
+  set upper_east [[$block findInst u_bank3] getBBox]
+  set counts [dict create all 0 all_channels 0 all_crossing 0 hold 0 hold_channels 0 hold_crossing 0]
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    set in_x [expr {$x >= [$lower_west xMax] && $x < [$upper_east xMin]}]
+    set in_y [expr {$y >= [$lower_west yMax] && $y < [$upper_east yMin]}]
+    set within_x [expr {$x >= [$lower_west xMin] && $x < [$upper_east xMax]}]
+    set within_y [expr {$y >= [$lower_west yMin] && $y < [$upper_east yMax]}]
+    set kinds [expr {[string match hold* [$inst getName]] ? {all hold} : {all}}]
+    foreach kind $kinds {
+      dict incr counts $kind
+      if {($in_x && $within_y) || ($in_y && $within_x)} {
+        dict incr counts ${kind}_channels
+      }
+      if {$in_x && $in_y} {
+        dict incr counts ${kind}_crossing
+      }
+    }
+  }
+  foreach kind {hold all} text {{hold buffers} {cells in all}} {
+    puts "repair: [dict get $counts $kind] $text added, [dict get $counts ${kind}_channels] in the channels between\
+      the banks, [dict get $counts ${kind}_crossing] in their crossing"
+  }
 }
 
 proc level_after_route {} {

@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set repair_hold_margin 10
 set repair_route_iterations 10
+# Options of the layout tool's own for the hold repair on the routed wires, from the make include's hook
+if {![info exists ::routed_hold_repair_options]} {
+  set ::routed_hold_repair_options {}
+}
 if {[file exists flow/$level.repair.tcl]} {
   source flow/$level.repair.tcl
 }
@@ -35,6 +39,10 @@ if {!$needs_repair} {
   puts "repair: nothing to repair"
 } else {
   set before [net_signatures]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
 
   # Hold every placed cell, so that only new and resized cells move
   set held {}
@@ -53,7 +61,7 @@ if {!$needs_repair} {
     level_after_route
   }
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -hold -hold_margin $repair_hold_margin
+  repair_timing -hold -hold_margin $repair_hold_margin {*}$::routed_hold_repair_options
   detailed_placement
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -61,6 +69,26 @@ if {!$needs_repair} {
     }
   }
   check_placement -verbose
+
+  # Count the cells that this stage added, by the prefix of their names, and let the level judge where
+  # they stand
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  set kinds [dict create]
+  foreach inst $added {
+    if {![regexp {^[A-Za-z_]*[A-Za-z]} [$inst getName] kind]} {
+      set kind other
+    }
+    dict incr kinds $kind
+  }
+  puts "repair: [llength $added] cells added ([join [lmap {kind count} $kinds { set _ "$count $kind" }] {, }])"
+  if {[llength [info procs level_added_cells]]} {
+    level_added_cells $added
+  }
 
   # Route again every net whose pins changed or moved
   set after [net_signatures]
