@@ -4,7 +4,7 @@ boreray_dpc,bench_hit_dwords_per_cycle,16
 boreray_dpc,bench_hit_latency_cycles,9
 boreray_dpc,bench_workload_end_ns,1597.1
 boreray_dpc,bench_workload_start_ns,688.1
-boreray_dpc,cell_area_um2,5477.27
+boreray_dpc,cell_area_um2,5409.6
 boreray_dpc,core_area_um2,139453
 boreray_dpc,die_area_um2,142899
 boreray_dpc,excepted_endpoints,8
@@ -12,17 +12,17 @@ boreray_dpc,exceptions,8
 boreray_dpc,hold_slack_ns,0.008302
 boreray_dpc,max_delays_ns,0.909
 boreray_dpc,period_ns,0.909
-boreray_dpc,power_mw,180.285
-boreray_dpc,setup_slack_ns,0.020165
+boreray_dpc,power_mw,180.006
+boreray_dpc,setup_slack_ns,0.020984
 boreray_dpc,synth_cells,20966
 boreray_dpc,timed_endpoints,32715
-boreray_dpc,wire_length_um,1.23029e+06
+boreray_dpc,wire_length_um,1.22923e+06
 boreray_dpc-revb,bench_first_replay_latency_cycles,12
 boreray_dpc-revb,bench_hit_dwords_per_cycle,16
 boreray_dpc-revb,bench_hit_latency_cycles,9
 boreray_dpc-revb,bench_workload_end_ns,1595.3
 boreray_dpc-revb,bench_workload_start_ns,686.3
-boreray_dpc-revb,cell_area_um2,5477.27
+boreray_dpc-revb,cell_area_um2,5409.6
 boreray_dpc-revb,core_area_um2,139453
 boreray_dpc-revb,die_area_um2,142899
 boreray_dpc-revb,excepted_endpoints,8
@@ -30,11 +30,11 @@ boreray_dpc-revb,exceptions,8
 boreray_dpc-revb,hold_slack_ns,0.008302
 boreray_dpc-revb,max_delays_ns,0.909
 boreray_dpc-revb,period_ns,0.909
-boreray_dpc-revb,power_mw,180.315
-boreray_dpc-revb,setup_slack_ns,0.020165
+boreray_dpc-revb,power_mw,180.036
+boreray_dpc-revb,setup_slack_ns,0.020984
 boreray_dpc-revb,synth_cells,20966
 boreray_dpc-revb,timed_endpoints,32715
-boreray_dpc-revb,wire_length_um,1.23029e+06
+boreray_dpc-revb,wire_length_um,1.22923e+06
 dpc_bank,bench_first_replay_latency_cycles,12
 dpc_bank,bench_hit_dwords_per_cycle,16
 dpc_bank,bench_hit_latency_cycles,9
