@@ -104,6 +104,14 @@ release_1_0                   boreray_dpc   sign-off       +20.2    0        +8.
                               rev. B
 release_1_0                   all five      sign-off       as above -        as above  -          -        -            SIGNOFF PASS with
                                             --release                                                                   --release at each
+top_hold_residue              boreray_dpc   sign-off       +20.9    0        +8.3      0 edges    0        38,699 cells post-route hold 3 ps,
+                                            checks                                                                      1 hold buffer; flat
+                                                                                                                        hold +4 ps
+top_hold_residue              boreray_dpc   sign-off       +20.9    0        +8.3      0 edges    0        38,701 cells 6 ps, 3 hold buffers;
+                                            checks                                                                      flat hold +4 ps
+top_hold_residue              boreray_dpc   sign-off       +21.0    0        +8.3      0 edges    0        38,706 cells 9 ps, 8 hold buffers
+                                            checks                                                                      (927 before); flat
+                                                                                                                        hold +8 ps; adopted
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -56,7 +56,7 @@ The launch grant ready input meets 276 ps of setup inside the walker and also a 
 
 The slew misses of runs 3 and 7 were receivers' loads up to 250 um along the north strip. The floorplan had set dont_touch on the net that the receiver's insertion moves to the receiver's output, so repair could not buffer those loads, while the wire over the banks was free. Every one of the 570 wires then took a slew buffer in a channel. With the dont_touch moved to the wire (run 8) no wire had a buffer, and two receivers read 393 and 338 ps of slew at sign-off where the flow's extraction read 224 and 221 ps; no other wire read more than 195 ps there. Freeing the wires for the post-route slew repair did not mend them (run 9), since that repair does not see them as misses. A repeater in the middle channel on each wire above 180 ps in the flow's extraction (six wires) did (run 10).
 
-The extra hold asked of the preload outputs on the global routes helped only with the west strip (runs 3, 6 to 10). In run 10 the routed top's worst hold before the post-route repair is +0.3 ps and one endpoint is under that repair's margin of 3 ps, but the repair still inserted 927 hold buffers, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them. That padding was left in place; it stays an open item.
+The extra hold asked of the preload outputs on the global routes helped only with the west strip (runs 3, 6 to 10). In run 10 the routed top's worst hold before the post-route repair is +0.3 ps and one endpoint is under that repair's margin of 3 ps, but the repair still inserted 927 hold buffers, because the router's hold repair pads every endpoint that meets the margin narrowly to about 9 ps. Flat hold at FF is +8 ps with them. That padding was left in place here; run 12 (record of the post-route hold residue) later took it out of the post-route repair.
 
 One more trial (run 11) followed the release, on a working copy of commit 4fbbda3: a hold margin of 12 ps instead of 5 in the global-route stage of the top, and the post-route hold repair told to mend only the endpoints under its margin. The global-route stage then inserted 2,082 hold buffers in its last pass (1,926 before), the routed hold before the post-route repair was +1.5 ps, and that repair inserted one hold buffer and routed 31 nets again (927 and 1,618 in run 10). The sign-off command's partial run passed slack (+11.1 ps setup, +10.6 ps hold), electrical and parasitics, but flat timing missed setup by 2.3 ps at SS on ``fill_rsp_data[455]``, an input whose path now held two hold buffers of the higher margin (35.7 and 31.0 ps), and flat hold at FF fell to +5 ps. It was not adopted; a margin that rises only where the routed hold falls, such as the preload outputs, is the next step.
 
