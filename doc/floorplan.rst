@@ -245,28 +245,39 @@ Routing
 The table gives, for each strip and channel, the wires of the global route
 that cross its busiest cut, against the tracks of its own routing direction
 across that cut after the router's reserve (0.20 on M2, 0.10 on M3, 0.05
-above). Power straps are not taken off, so the share is a lower bound.
+above). Power straps are not taken off, so the share is a lower bound. The
+last column comes from ``make channel-cuts`` (``scripts/channel_cuts.tcl``)
+on the global route of ``make signoff`` at commit 2615102, which is that of
+commit a96fc8b, since only the stage after routing changed between them; the
+two earlier columns came from a throwaway count by the same rule, whose
+rounding of the tracks differed by up to three.
 
-=================  =======  ====================  ====================
-Strip or channel   Width    Layout of commit      Layout of commit
-                   (um)     96c1b1a               39ce5f5
-=================  =======  ====================  ====================
-South strip        24.0     827 of 1,364 (61%)    721 of 1,364 (53%)
-Middle channel     11.9     594 of 678 (88%)      535 of 678 (79%)
-North strip        40.2     1,416 of 2,284 (62%)  1,505 of 2,284 (66%)
-Walker channel     11.9     590 of 708 (83%)      599 of 708 (85%)
-Column channel     11.9     678 of 708 (96%)      610 of 708 (86%)
-East channel       11.9     438 of 708 (62%)      537 of 708 (76%)
-=================  =======  ====================  ====================
+=================  =======  ====================  ====================  ====================
+Strip or channel   Width    Layout of commit      Layout of commit      Layout of commit
+                   (um)     96c1b1a               39ce5f5               2615102
+=================  =======  ====================  ====================  ====================
+South strip        24.0     827 of 1,364 (61%)    721 of 1,364 (53%)    576 of 1,364 (42%)
+Middle channel     11.9     594 of 678 (88%)      535 of 678 (79%)      525 of 675 (78%)
+North strip        40.2     1,416 of 2,284 (62%)  1,505 of 2,284 (66%)  1,361 of 2,283 (60%)
+West strip         5.2      -                     -                     6 of 309 (2%)
+Walker channel     11.9     590 of 708 (83%)      599 of 708 (85%)      584 of 705 (83%)
+Column channel     11.9     678 of 708 (96%)      610 of 708 (86%)      407 of 708 (57%)
+East channel       11.9     438 of 708 (62%)      537 of 708 (76%)      384 of 708 (54%)
+=================  =======  ====================  ====================  ====================
 
 A wire counts when its route guide crosses the cut anywhere in the span, so
-guides along a bank's edge count in the channel beside it. In the layout of
-commit 39ce5f5 the busiest cut of the column channel lies at the lower row's
-top edge, where the spread response wires pass its edge gcells on M7. The
-global route of that layout leaves no gcell edge short of free tracks, and
-the detailed route ends with no violation. The flow
-stops before detailed routing while the global route leaves any gcell edge
-short of free tracks.
+guides along a bank's edge count in the channel beside it. The cuts run
+along the banks (the west strip's along the walker). In the layout of commit
+39ce5f5 the busiest cut of the column channel lay at the lower row's top
+edge, where the spread response wires passed its edge gcells on M7. Between
+that layout and the present one its busiest cut fell from 610 to 407 wires;
+among the changes between them, the wires over the banks no longer take slew
+buffers in the channels (commit db05e52), which was not measured apart. The west
+strip holds the launch ports' buffers and carries almost no wire along it.
+The global route of the present layout leaves no gcell edge short of free
+tracks, and the detailed route ends with no violation. The flow stops before
+detailed routing while the global route leaves any gcell edge short of free
+tracks.
 
 Pins
 ~~~~

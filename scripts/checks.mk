@@ -21,7 +21,7 @@ FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)
 
 .PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
   check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
-  check-equiv check-cases check-handoff checks-revb
+  check-equiv check-cases check-handoff checks-revb channel-cuts
 
 # Every check of a whole build, after the sign-off runs of all levels
 checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
@@ -83,6 +83,13 @@ check-handoff:
 	if [ $$missing -gt 0 ]; then echo "check-handoff: FAIL $$missing files missing or empty"; exit 1; fi
 	@echo "check-handoff: PASS every file of both revisions and all three levels is present and not empty"
 
+# Wires of the top's global route through the busiest cut of each strip and channel, against their
+# tracks: the table of the floorplan document's routing section
+channel-cuts:
+	@mkdir -p $(CHECK_DIR)
+	CUTS_DB=$(BUILD)/boreray_dpc/08_grt.odb CUTS_OUT=$(CHECK_DIR)/channel_cuts.txt $(PNR) scripts/channel_cuts.tcl
+	@cat $(CHECK_DIR)/channel_cuts.txt
+
 # Each check once on its bad input: every one of these must fail
 CASES := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
@@ -108,4 +115,6 @@ check-cases:
 	@echo "== floorplan check of the placed bank against settings that break the targets"
 	! CHECK_DIR=$(CASE_DIR) bash scripts/floorplan_check.sh dpc_bank $(BUILD)/dpc_bank/05_place.odb \
 	  $(BUILD)/dpc_bank/scan_chains.tsv $(CASES)/floorplan/wrong_settings.cfg.tcl
+	@echo "== channel cuts of a database that is not the top's global route"
+	! CUTS_DB=$(BUILD)/dpc_bank/05_place.odb CUTS_OUT=$(CASE_DIR)/channel_cuts.txt $(PNR) scripts/channel_cuts.tcl
 	@echo "check-cases: every check failed on its bad input"
