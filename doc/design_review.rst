@@ -381,7 +381,7 @@ These rows review the top's floorplan and clock as changed by commits 4072b45 to
    * - 60
      - medium
      - The repeat threshold of 180 ps on the flow's extraction was set on the layout that it repairs. Sign-off's slew is 0.92 to 1.73 times the flow's on these wires. The slowest unrepeated receiver reads 179.7 ps in the flow and 276 ps at sign-off, and at the largest ratio a wire just under the threshold would reach about 311 ps against 320 ps.
-     - The repair stage prints the slowest wire that it leaves (179.8 ps, commit e259d9e). The threshold stays, and deciding on sign-off's extraction is open.
+     - The repair stage prints the slowest wire that it leaves (179.8 ps, commit e259d9e). A trial threshold of 165 ps (run 12d of the record of the post-route hold residue: 17 repeaters) took the slowest receiver at sign-off's extraction only from 276.2 to 267.4 ps, because the wires that sign-off reads slowest read under 165 ps in the flow; no threshold on the flow's extraction bounds them. The threshold stays at 180 ps, and deciding on sign-off's extraction is open.
      - sign-off electrical, release run
    * - 61
      - medium

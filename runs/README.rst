@@ -112,6 +112,10 @@ top_hold_residue              boreray_dpc   sign-off       +20.9    0        +8.
 top_hold_residue              boreray_dpc   sign-off       +21.0    0        +8.3      0 edges    0        38,706 cells 9 ps, 8 hold buffers
                                             checks                                                                      (927 before); flat
                                                                                                                         hold +8 ps; adopted
+top_hold_residue              boreray_dpc   sign-off       +21.0    0        +8.3      0 edges    0        38,717 cells repeat threshold 165
+                                            checks                                                                      ps: 17 repeaters,
+                                                                                                                        slowest receiver
+                                                                                                                        267.4 ps; not adopted
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records

@@ -4,7 +4,7 @@ Top: the post-route hold repair cut to its residue
 What was run
 ------------
 
-Run 12 on 22 December between 03:45 and 04:15: the repair and finish stages of ``boreray_dpc``, three times, each on a copy of the routed database (``09_drt.odb``) of the build of commit a96fc8b that ``make signoff`` had made for release 1.0, with that build's partitions. The scripts were working copies of what became commits f0ce2f9 and 2615102, with the post-route hold margin of the top at 3 ps (12a), 6 ps (12b) and 9 ps (12c); 12a and 12b ran with 6 threads, 12c with 12, as ``make signoff`` does. Each candidate was checked with ``signoff run signoff/boreray_dpc.toml --only parasitics,slack,electrical`` and with ``make check-flat`` (12a and 12b also ``check-clock``) on the partitions' sign-off netlists and parasitics of the same build and the candidate's own. The whole runs of the adopted script are those of ``make signoff`` at commit 2615102, recorded in the release 1.1 record.
+Run 12 on 22 December between 03:45 and 04:15: the repair and finish stages of ``boreray_dpc``, four times, each on a copy of the routed database (``09_drt.odb``) of the build of commit a96fc8b that ``make signoff`` had made for release 1.0, with that build's partitions. The scripts were working copies of what became commits f0ce2f9 and 2615102, with the post-route hold margin of the top at 3 ps (12a), 6 ps (12b) and 9 ps (12c), and 12c with a lower repeat threshold for the response wires (12d); 12a and 12b ran with 6 threads, 12c with 12, as ``make signoff`` does, and 12d with 4. Each candidate was checked with ``signoff run signoff/boreray_dpc.toml --only parasitics,slack,electrical`` and with ``make check-flat`` (12a and 12b also ``check-clock``) on the partitions' sign-off netlists and parasitics of the same build and the candidate's own. The whole runs of the adopted script are those of ``make signoff`` at commit 2615102, recorded in the release 1.1 record.
 
 Starting point
 --------------
@@ -32,6 +32,11 @@ make signoff, a96fc8b   927            1,618        +9.0 ps    +20.2 /    +6 / +
 ======================= ============== ============ ========== ========== =============== =========================
 
 In 12c the stage added 27 cells in all: 11 clock pads of the balance on the routed wires, 6 response repeaters in the middle channel, 2 slew buffers and the 8 hold buffers, which stand in the south strip (x 175 to 189 um, y 2 to 5 um). None stands in the channel between the bank columns or in the crossing of the channels, and the 6 in the middle channel are the repeaters placed there on purpose. The router left no violation after two rounds of routing one net again. The layout has 38,706 cells (39,625 before). The clock check of 12a and 12b gave the same insertion and skew as before (75.0 ps flat at SS, 52.5 ps at FF); the partitions were not touched.
+
+Side trial on the response wires (12d)
+--------------------------------------
+
+On the same routed database, with the 9 ps hold margin, the threshold for a repeater on a response wire over the banks was lowered from 180 to 165 ps of slew on the flow's extraction (design review row 60). The stage then repeated 17 wires instead of 6 (38,717 cells), and the partial sign-off run passed as before (+21.0 ps setup, +8.3 ps hold, electrical passes, worst slew of the top 282.5 ps at ``remap17465/B1`` against 320 ps, as in 12c). A scratch timing of the 570 receivers on that run's SS parasitics read the slowest at 267.4 ps (``u_bank0_response_receiver342``), against 276.2 ps (``u_bank0_response_receiver304``) in 12c: the wires that sign-off reads slowest lie under 165 ps on the flow's extraction, so a lower threshold buys little. It was not adopted.
 
 Run 11 (record of the walker's launch ports) had raised the hold margin of the global-route stage to 12 ps instead; that cut the post-route repair to one buffer but put two large hold buffers on a fill response input and missed flat setup by 2.3 ps. Run 12 leaves the stages before routing as they were.
 
