@@ -134,10 +134,10 @@ Checked on the last run:
 - ``eco-bench``: all 12 runs pass on the revision B RTL, as they do on the revision A RTL with the same testbench.
 - Lint of the whole design with the patched bank.
 
-- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit a96fc8b, ``make signoff`` from a clean checkout).
-- ``make checks-revb`` in the same run: flat timing passes in both modes at SS and FF with the revision B bank's sign-off netlist and parasitics (setup +5 ps at SS, hold +8 ps at FF, both in the functional mode), the clock check passes (flat skew 75.1 ps at SS), and the control outputs are known after reset on the final netlists with the revision B bank. On the top of commit 39ce5f5, flat setup had missed by 12.6 ps on the walker's launch request ready output.
+- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit 2615102, ``make signoff`` from a clean checkout; likewise at commit a96fc8b).
+- ``make checks-revb`` in the same run: flat timing passes in both modes at SS and FF with the revision B bank's sign-off netlist and parasitics (setup +6 ps at SS, hold +8 ps at FF, both in the functional mode, at commit 2615102; +5 and +8 ps at commit a96fc8b), the clock check passes (flat skew 75.1 ps at SS), and the control outputs are known after reset on the final netlists with the revision B bank. On the top of commit 39ce5f5, flat setup had missed by 12.6 ps on the walker's launch request ready output.
 
-- Sign-off of the revision B bank and top: SIGNOFF PASS for both in ``make signoff`` from a clean checkout at commit a96fc8b, where ``make eco eco-top`` rebuilt revision B on the routed revision A bank (138 cells added, 0 moved; record of the release run).
+- Sign-off of the revision B bank and top: SIGNOFF PASS for both in ``make signoff`` from a clean checkout at commit 2615102 (and before at commit a96fc8b), where ``make eco eco-top`` rebuilt revision B on the routed revision A bank (138 cells added, 0 moved; records of releases 1.0 and 1.1).
 
 Not checked here: the testbench on the ECO netlist.
 

@@ -432,7 +432,8 @@ Flat skew of the core clock                 75.0 ps
 ==========================================  ==================
 
 These figures come from ``make signoff`` run from a clean checkout at commit
-a96fc8b. At FF the same check reads 197.7 to 220.8 ps at the bank pins, 230.4
+a96fc8b, and ``make signoff`` at commit 2615102, whose top differs only from
+its post-route repair on, gave every one of them again. At FF the same check reads 197.7 to 220.8 ps at the bank pins, 230.4
 ps at the walker's, 343.7 ps at the latest core register and a flat skew of
 52.5 ps. The memories' clock pins inside the partitions arrive from 495.8 to
 538.4 ps at SS. With the revision B banks the flat skew is 75.1 ps at SS.

@@ -138,12 +138,12 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
      - +31.0 ps, +14.9 ps
      - the banks' whole sign-off runs
    * - top setup at SS, hold at FF
-     - +20.2 ps, +8.3 ps
-     - +20.2 ps, +8.3 ps
+     - +21.0 ps, +8.3 ps
+     - +21.0 ps, +8.3 ps
      - the tops' whole sign-off runs
    * - flat setup at SS and hold at FF across the levels, func
      - +6 ps, +8 ps
-     - +5 ps, +8 ps
+     - +6 ps, +8 ps
      - ``make check-flat`` and ``make checks-revb``
    * - longest bank chain
      - 202 flops
@@ -152,14 +152,14 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
    * - sign-off
      - SIGNOFF PASS at every level
      - SIGNOFF PASS for the bank and the top
-     - ``make signoff`` from a clean checkout at commit a96fc8b
+     - ``make signoff`` from a clean checkout at commit 2615102
 
-The whole runs are those of ``make signoff`` at commit a96fc8b (run record Release 1.0), which also gives their commands. The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
+The whole runs are those of ``make signoff`` at commit 2615102 (run record Release 1.1), which also gives their commands. The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
 
 Clocks and resets
 -----------------
 
-Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit a96fc8b (``make signoff`` from a clean checkout) the core registers of the whole block are clocked from about 463 to 538 ps after ``clk`` at SS (flat check, midway between early and late arrival), the latest control register at 467 ps, and the flat skew is 75.0 ps. At FF the core registers are clocked from about 291 to 344 ps after ``clk``, with a flat skew of 52.5 ps. The revision B banks give the same figures within 0.1 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
+Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 2615102 (``make signoff`` from a clean checkout; the clock figures equal those of commit a96fc8b) the core registers of the whole block are clocked from about 463 to 538 ps after ``clk`` at SS (flat check, midway between early and late arrival), the latest control register at 467 ps, and the flat skew is 75.0 ps. At FF the core registers are clocked from about 291 to 344 ps after ``clk``, with a flat skew of 52.5 ps. The revision B banks give the same figures within 0.1 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
 
 Port timing
 -----------
