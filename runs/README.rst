@@ -116,6 +116,18 @@ top_hold_residue              boreray_dpc   sign-off       +21.0    0        +8.
                                             checks                                                                      ps: 17 repeaters,
                                                                                                                         slowest receiver
                                                                                                                         267.4 ps; not adopted
+release_1_1                   dpc_bank      sign-off       +29.6    0        +16.0     0          0        4,042 um2    SIGNOFF PASS, make
+                                                                                                                        signoff, 2615102
+release_1_1                   dpc_walker    sign-off       +33.1    0        +12.4     0          0        2,061 um2    SIGNOFF PASS, same
+release_1_1                   boreray_dpc   sign-off       +21.0    0        +8.3      0 edges    0        5,410 um2    SIGNOFF PASS, same; 8
+                                                                                                                        post-route hold
+                                                                                                                        buffers
+release_1_1                   dpc_bank rev. sign-off       +31.0    0        +14.9     0          0        4,054 um2    SIGNOFF PASS, same
+                              B
+release_1_1                   boreray_dpc   sign-off       +21.0    0        +8.3      0 edges    0        5,410 um2    SIGNOFF PASS, same
+                              rev. B
+release_1_1                   all five      sign-off       as above -        as above  -          -        -            SIGNOFF PASS with
+                                            --release                                                                   --release at each
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
