@@ -73,4 +73,4 @@ The runs took 9, 7, 24, 10 and 23 minutes, and each compared its figures with th
 What was not checked
 --------------------
 
-Paths through the SRAMs rest on their typical-only views, and their figures are estimates; the partitions' power in the top's figures is what their own runs give. CI was not part of these runs; it ran afterwards from a fresh clone (see the README).
+Paths through the SRAMs rest on their typical-only views, and their figures are estimates; the partitions' power in the top's figures is what their own runs give. CI was not part of these runs; it ran afterwards from a fresh clone of commit b0ee0ca with an empty HOME and passed 11 of 11 steps in 10 min 7 s.

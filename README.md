@@ -4,9 +4,9 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status:** Signed off at every level in both revisions. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit 2615102 on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO), gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B, and the project's checks passed on both revisions: scan shift through every chain, known control outputs after reset, flat timing across the three levels, clock insertion and skew, floorplan and scan targets, and the hand-off files. Release 1.1 followed on the same build: `signoff run signoff/NAME.toml --release` on each of the five configurations gave SIGNOFF PASS, each comparing its figures with the record of that run. CI (`.ci/run`) passed from a fresh clone in 10 minutes at commit aa71a98 (release 1.0). The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43). signoff/pending is empty.
+**Status:** Signed off at every level in both revisions. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit 2615102 on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO), gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B, and the project's checks passed on both revisions: scan shift through every chain, known control outputs after reset, flat timing across the three levels, clock insertion and skew, floorplan and scan targets, and the hand-off files. Release 1.1 followed on the same build: `signoff run signoff/NAME.toml --release` on each of the five configurations gave SIGNOFF PASS, each comparing its figures with the record of that run. CI (`.ci/run`) passed from a fresh clone with an empty HOME in 10 minutes 7 seconds at commit b0ee0ca (11 passed). The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43). signoff/pending is empty.
 
-**Release:** 1.1, made from the build of commit 2615102 by `make signoff` and the five release runs of 22 December (record [release_1_1.rst](runs/release_1_1.rst)). Against release 1.0 (commit ba1ab5b, record [release_1_0.rst](runs/release_1_0.rst)) only the top's layout changed, from its post-route repair on: that repair now mends hold only at the endpoints under its margin of 9 ps, and adds 8 hold buffers where it added 927 (record [top_hold_residue.rst](runs/top_hold_residue.rst)). The commits between 2615102 and the release change records, documents, the tools note, signoff/pending and a report script, none of them an input of a layout stage.
+**Release:** 1.1 is commit b0ee0ca, made from the build of commit 2615102 by `make signoff` and the five release runs of 22 December (record [release_1_1.rst](runs/release_1_1.rst)). Against release 1.0 (commit ba1ab5b, record [release_1_0.rst](runs/release_1_0.rst)) only the top's layout changed, from its post-route repair on: that repair now mends hold only at the endpoints under its margin of 9 ps, and adds 8 hold buffers where it added 927 (record [top_hold_residue.rst](runs/top_hold_residue.rst)). The commits between 2615102 and the release change records, documents, the tools note, signoff/pending and a report script, none of them an input of a layout stage.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 |---|---|
 | `make` or `make handoff` | builds every level of both revisions to GDS and copies the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, chain list) into `build/handoff/revision_a/<level>` and `build/handoff/revision_b/<level>` |
 | `make check-handoff` | lists the hand-off tree and fails when any of its files is missing or empty (outside CI) |
-| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (10 minutes 8 seconds from a fresh clone with an empty HOME at commit aa71a98, 11 passed; the testbench's mutants set the time) |
+| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (10 minutes 7 seconds from a fresh clone with an empty HOME at commit b0ee0ca, 11 passed; the testbench's mutants set the time) |
 | `make eco eco-top` | revision B of the bank by ECO on the routed revision A bank, and the top merged with it |
 | `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks on both revisions and `check-handoff` (1 h 22 min from an empty build folder with `THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` at commit 2615102); `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
 | `signoff run signoff/NAME.toml --release` | the release bars on one configuration, after a whole run with `--record`; the command refuses `--release` and `--record` together |
