@@ -41,7 +41,7 @@ The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core
 ## Open items
 
 - **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it. It meets both by +5.7 and +17.4 ps (flat timing of the layout of commit a96fc8b, record of the walker's launch ports, run 10; `make check-flat` in `make signoff` at commit 2615102 reads +5.5 ps of setup there, the worst of the flat functional paths at SS); one clock pad more or less on the walker's pin moves its setup by about 14 ps (design review row 61).
-- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow and 276 ps in the sign-off command's extraction, on the same layout (design review row 60); the limit of 320 ps is met. A threshold of 165 ps (17 repeaters) took the slowest only to 267.4 ps, since the wires that sign-off reads slowest lie under 165 ps in the flow (record of the post-route hold residue, run 12d); deciding on sign-off's extraction stays open.
+- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow (repair stage of `make signoff` at commit 2615102) and 276.2 ps on the sign-off command's extraction of the same layout (a scratch timing of the receivers on the partial sign-off run 12c, whose top is bit for bit that of commit 2615102; record of the post-route hold residue); the ratio of up to 1.73 was measured on the layout of commit a96fc8b (design review row 60); the limit of 320 ps is met, the top's worst slew being 282.5 ps in the whole run. A threshold of 165 ps (17 repeaters) took the slowest only to 267.4 ps, since the wires that sign-off reads slowest lie under 165 ps in the flow (record of the post-route hold residue, run 12d); deciding on sign-off's extraction stays open.
 - **Sign-off tool:** nothing found wrong with the command; signoff/pending holds no row.
 
 ## Using the repository
