@@ -21,7 +21,7 @@ FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)
 
 .PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
   check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
-  check-equiv check-cases check-handoff checks-revb channel-cuts
+  check-equiv check-cases check-handoff checks-revb channel-cuts layout-cells correlation
 
 # Every check of a whole build, after the sign-off runs of all levels
 checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
@@ -90,6 +90,37 @@ channel-cuts:
 	CUTS_DB=$(BUILD)/boreray_dpc/08_grt.odb CUTS_OUT=$(CHECK_DIR)/channel_cuts.txt $(PNR) scripts/channel_cuts.tcl
 	@cat $(CHECK_DIR)/channel_cuts.txt
 
+# Cells that the layout added to each level, by kind, and its hold buffers by class, after the clock
+# tree, the global route and the last stage
+layout-cells:
+	@mkdir -p $(CHECK_DIR)/layout_cells
+	@for level in dpc_bank dpc_walker boreray_dpc; do for stage in 07_cts 08_grt 10_finish; do \
+	  CELLS_DB=$(BUILD)/$$level/$$stage.odb CELLS_OUT=$(CHECK_DIR)/layout_cells/$$level.$$stage.tsv \
+	    $(PNR) scripts/layout_cells.tcl > $(CHECK_DIR)/layout_cells/$$level.$$stage.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/layout_cells/$$level.$$stage.log; exit 1; }; \
+	done; echo "== $$level: clock tree, global route, final"; \
+	paste $(CHECK_DIR)/layout_cells/$$level.07_cts.tsv $(CHECK_DIR)/layout_cells/$$level.08_grt.tsv \
+	  $(CHECK_DIR)/layout_cells/$$level.10_finish.tsv | cut -f1,2,4,6 | tail -n +2; done
+
+# Slack of every endpoint on the flow's views of each routed level against sign-off's extraction, from
+# the whole sign-off runs in SIGNOFF_OUT (build/signoff): the correlation table of the floorplan
+# document. The placement estimate is taken on the routed database too, so that only the wires differ.
+CORRELATION_VIEWS := 10_finish:placement 08_grt:grt 10_finish:rcx 10_finish:spef
+correlation:
+	@mkdir -p $(CHECK_DIR)/correlation
+	@for level in dpc_bank dpc_walker boreray_dpc; do \
+	  for view in $(CORRELATION_VIEWS); do \
+	    LEVEL=$$level BUILD_DIR=$(BUILD)/$$level PLATFORM_DIR=$(CHECK_PLATFORM) ENDPOINT_STAGE=$${view%%:*} \
+	    ENDPOINT_VIEW=$${view##*:} ENDPOINT_SPEF_DIR=$(or $(SIGNOFF_OUT),$(BUILD)/signoff)/$$level/parasitics \
+	    ENDPOINT_OUT=$(CHECK_DIR)/correlation/$$level.$${view##*:}.tsv \
+	      $(PNR) scripts/endpoint_slack.tcl > $(CHECK_DIR)/correlation/$$level.$${view##*:}.log 2>&1 \
+	      || { tail -5 $(CHECK_DIR)/correlation/$$level.$${view##*:}.log; exit 1; }; \
+	  done; \
+	  python3 scripts/correlation.py $(CHECK_DIR)/correlation/$$level.spef.tsv \
+	    $(foreach view,placement grt rcx,$(CHECK_DIR)/correlation/$$level.$(view).tsv) > $(CHECK_DIR)/correlation/$$level.txt || exit 1; \
+	  echo "== $$level"; cat $(CHECK_DIR)/correlation/$$level.txt; \
+	done
+
 # Each check once on its bad input: every one of these must fail
 CASES := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
@@ -117,4 +148,11 @@ check-cases:
 	  $(BUILD)/dpc_bank/scan_chains.tsv $(CASES)/floorplan/wrong_settings.cfg.tcl
 	@echo "== channel cuts of a database that is not the top's global route"
 	! CUTS_DB=$(BUILD)/dpc_bank/05_place.odb CUTS_OUT=$(CASE_DIR)/channel_cuts.txt $(PNR) scripts/channel_cuts.tcl
+	@echo "== layout cells of a database that does not exist"
+	! CELLS_DB=$(CASE_DIR)/missing.odb CELLS_OUT=$(CASE_DIR)/layout_cells.tsv $(PNR) scripts/layout_cells.tcl
+	@echo "== endpoint slack on sign-off's extraction from a folder that holds none"
+	! LEVEL=dpc_bank BUILD_DIR=$(BUILD)/dpc_bank PLATFORM_DIR=$(CHECK_PLATFORM) ENDPOINT_STAGE=05_place ENDPOINT_VIEW=spef \
+	  ENDPOINT_SPEF_DIR=$(CASE_DIR) ENDPOINT_OUT=$(CASE_DIR)/endpoints.tsv $(PNR) scripts/endpoint_slack.tcl
+	@echo "== correlation with a view that lacks sign-off's endpoints"
+	! python3 scripts/correlation.py $(CASES)/correlation/signoff.tsv $(CASES)/correlation/short_view.tsv
 	@echo "check-cases: every check failed on its bad input"
