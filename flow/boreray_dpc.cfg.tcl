@@ -111,7 +111,12 @@ foreach block $block_masters {
 
 # Repair margins
 set setup_margin 10
+set power_recovery 0
 set hold_margin 5
+set port_hold_margin 5
+
+# Delay cells pad hold, though the rest of the flow bars the smallest drives
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Clock balance: the top's trunk ends in taps for its own registers and in a buffer at each
 # partition's clock pin. Each tap counts with its registers' mean arrival, each pin with its arrival

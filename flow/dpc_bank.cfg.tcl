@@ -53,6 +53,15 @@ proc level_macro_grids {} {}
 set block_power {fakeram7_64x256 0.0025 fakeram_32x46 0.001 fakeregfile_64x64 0.001}
 set block_masters {}
 
-# Repair margins; hold keeps room for the flat timing at the top and for the routed wires, which took 15 ps of hold
+# Repair margins. Sign-off's extraction read hold up to 4.6 ps below the flow's after routing, and
+# flat timing reads the bank's own paths as the bank does and the top's paths into it 23 ps better
+# (floorplan document, Hold margins), so every class of path takes 5 ps
 set setup_margin 10
-set hold_margin 25
+# Setup slack beyond the margin goes to power: run 7 of the power and area recovery took 495 SLVT
+# cells to higher thresholds and 0.13 mW off the bank
+set power_recovery 100
+set hold_margin 5
+set port_hold_margin 5
+
+# Delay cells pad hold, though the rest of the flow bars the smallest drives
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

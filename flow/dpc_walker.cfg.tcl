@@ -7,6 +7,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL
 
 # Floorplan
 set core_utilization 0.54
+# Outline of the RTL freeze, which synthesis's clock gates would otherwise shrink by 1.8 um
+set core_size {65.34 65.34}
 set core_aspect 1.0
 set core_margin 0.54
 set macro_channel 10.0
@@ -46,6 +48,13 @@ proc level_macro_grids {} {}
 set block_power {fakeregfile_64x64 0.001 fakeregfile_128x64 0.001}
 set block_masters {}
 
-# Repair margins; hold keeps room for the flat timing at the top and for the routed wires, which took 15 ps of hold
+# Repair margins. Sign-off's extraction read hold up to 5.2 ps below the flow's after routing
+# (floorplan document, Hold margins). The ports keep 25 ps, because the top holds the buffer of
+# launch_grant_ready and can't pad that input; at 5 ps the top missed hold there by 1.8 ps
 set setup_margin 10
-set hold_margin 25
+set power_recovery 0
+set hold_margin 5
+set port_hold_margin 25
+
+# Delay cells pad hold, though the rest of the flow bars the smallest drives
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

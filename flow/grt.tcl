@@ -19,7 +19,12 @@ if {[llength [info procs level_after_global_route]]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Give the setup slack beyond the margin to power, by higher thresholds and smaller drives
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $setup_margin
+}
+repair_hold $hold_margin $port_hold_margin
 detailed_placement
 file delete -force $build/reports/08_grt.congestion.rpt
 global_route -end_incremental -congestion_report_file $build/reports/08_grt.congestion.rpt -allow_congestion

@@ -4,12 +4,9 @@ set ::clock_tree_built 1
 open_stage 09_drt
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set repair_hold_margin 10
+set repair_hold_margin $hold_margin
+set repair_port_hold_margin $port_hold_margin
 set repair_route_iterations 10
-# Options of the layout tool's own for the hold repair on the routed wires, from the make include's hook
-if {![info exists ::routed_hold_repair_options]} {
-  set ::routed_hold_repair_options {}
-}
 if {[file exists flow/$level.repair.tcl]} {
   source flow/$level.repair.tcl
 }
@@ -61,7 +58,7 @@ if {!$needs_repair} {
     level_after_route
   }
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -hold -hold_margin $repair_hold_margin {*}$::routed_hold_repair_options
+  repair_hold $repair_hold_margin $repair_port_hold_margin
   detailed_placement
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -4,6 +4,8 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set library_dir $platform/lib/NLDM
 set ::clock_tree_built 0
+# Options of the layout tool's own for every hold repair, which the make include's hook may set
+set ::hold_repair_options {}
 source flow/$level.cfg.tcl
 
 # Read technology, cells and macros
@@ -59,6 +61,34 @@ proc read_constraints {} {
 proc tool_hook {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
     source $::env(LAYOUT_HOOK)
+  }
+}
+
+# Hold repair with a margin for each class of path: margin on the paths inside the level (register to
+# register, scan hops, memory pins), port_margin on the paths from and to its ports. Every minimum port
+# delay of the flow constraints is 0, so the ports take the difference as a lower minimum delay for the
+# repair alone, and the constraints are read again after it. The clock, scan enable and test mode
+# ports keep theirs. Cells in hold_buffer_cells may pad hold although the level bars them otherwise.
+proc repair_hold {margin port_margin} {
+  set extra [expr {$port_margin - $margin}]
+  if {$extra != 0} {
+    set inputs [lmap port [all_inputs] {
+      if {[get_full_name $port] in {clk test_mode scan_en}} continue
+      set port
+    }]
+    set_input_delay {*}$::core_arrival -min [expr {-$extra}] $inputs
+    set_output_delay {*}$::core_arrival -min [expr {-$extra}] [all_outputs]
+  }
+  if {[info exists ::hold_buffer_cells] && [llength $::hold_buffer_cells]} {
+    unset_dont_use $::hold_buffer_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  if {[info exists ::hold_buffer_cells] && [llength $::hold_buffer_cells]} {
+    set_dont_use $::hold_buffer_cells
+  }
+  if {$extra != 0} {
+    read_constraints
+    set_propagated_clock [all_clocks]
   }
 }
 
