@@ -93,6 +93,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+constrain_on_wires
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $port_hold_margin

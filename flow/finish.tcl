@@ -23,6 +23,8 @@ write_verilog -include_pwr_gnd -remove_cells {FILLER*} $build/final.pg.v
 
 # Extract and time both corners
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+constrain_on_wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 report_stage 10_finish
 report_power -corner slow > $build/reports/10_finish.power.txt

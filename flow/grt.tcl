@@ -10,6 +10,8 @@ foreach adjustment $route_adjustments {
 
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/08_grt.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+constrain_on_wires
+estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the touched nets again
 global_route -start_incremental

@@ -13,6 +13,8 @@ if {[file exists flow/$level.repair.tcl]} {
 
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+constrain_on_wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 09_routed
 set slew_pins [sta::max_slew_violation_count]
 set needs_repair [expr {[worst_slack -min] < $repair_hold_margin || $slew_pins > 0 || [llength [info procs level_after_route]]}]

@@ -92,6 +92,14 @@ proc repair_hold {margin port_margin} {
   }
 }
 
+# Read the constraints again once the stage has its wires, so that the ports count from the register at
+# the mean clock arrival on those wires, as sign-off picks it on its own extraction. Read before the
+# wires, the top's repair counted from another register than its finish stage and missed hold by 6 ps.
+proc constrain_on_wires {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 proc open_stage {name} {
   read_db $::build/$name.odb
   tool_hook
