@@ -418,3 +418,58 @@ These rows review the top's floorplan and clock as changed by commits 4072b45 to
      - The floorplan document's tap and clock tables and the specification's physical plan still gave the layout of commit 39ce5f5 and a walker at the west edge.
      - The specification gives the strip, and the floorplan document's figures follow the release run.
      - -
+
+Clock gates of synthesis and the hold margins of release 1.2
+------------------------------------------------------------
+
+These rows review the power and area recovery of release 1.2: synthesis turning register enables into clock gates, with the scan swap stage moving each gate's test enable to ``scan_en``, and the hold margins for each class of path. The review read the change before it was committed, the builds of runs 5 and 6 of the record of the power and area recovery (gates in the walker and the top), their synthesis netlists and logs, and ran flat timing on run 5's netlists with the flow's own parasitics, the scan shift check on run 6's walker and run 5's top, and the reset check on run 5. It did not run the sign-off command. Rows 68 and 71 to 73 led to the top being left without gates of synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 68
+     - high
+     - With 5 ps at the walker's ports and gates in both levels, flat hold at FF read -4 ps (-216 ps in all). ``launch_grant_ready`` reached 16 gate enables in the walker, whose fast view asked 62 ps of hold at that pin (about 34 before), and ``fill_rsp_data`` reached top registers behind a gate, clocked 51 ps after the port's reference.
+     - The walker's ports keep 25 ps of hold margin (run 4 had missed by 1.8 ps there in the top's own flow). The top gets no gates of synthesis.
+     - make check-flat in make signoff, both revisions
+   * - 69
+     - high
+     - The hold margins change the bank's layout (25,236 cells to 18,608), so revision B's ECO starts from another database, and the ECO document's figures and the revision B rows of the records no longer hold.
+     - Revision B is rebuilt by ``make eco eco-top`` on the new bank in ``make signoff``. The ECO on the build of the candidate copied 79 cells (run 10). The ECO document and runs/signoff.csv follow the release run.
+     - make signoff (dpc_bank_revb, boreray_dpc_revb), checks-revb
+   * - 70
+     - medium
+     - The switch of ``scan_en`` between shift and capture is not timed to the gates' test enables. Sign-off holds ``scan_en`` by case analysis in both modes, the flow drops its setup, and the scan shift simulation holds it high from the start.
+     - None. The bank's gates of the RTL take ``scan_en`` in the same way since RTL freeze. A capture-mode timing with ``scan_en`` as data is not part of the project.
+     - -
+   * - 71
+     - medium
+     - At the top, five gates of synthesis sat behind the RTL's control clock gate and clocked the 34 AXI read data and response registers, which raised the control clock's setup skew from 34 to 62.5 ps.
+     - The top gets no gates of synthesis.
+     - make check-clock in make signoff
+   * - 72
+     - medium
+     - The top's clock balance counts every sink where its trace stops, so a tap counted the gates' clock pins and not the registers behind them; gates were reached 40 to 144 ps before the last register (CTS-0927), and the slew at registers after the tree was 207 to 293 ps until repair.
+     - The top gets no gates of synthesis. The balance was not changed.
+     - -
+   * - 73
+     - low
+     - Gates at the top saved 0.4 mW of its 23.1 mW (run 5), because its response stages load in most cycles of the workload, and they left 4 router violations where the shrunk walker moved its pins under the top's supply straps.
+     - The walker keeps the outline of the RTL freeze (``core_size``); the top gets no gates of synthesis.
+     - sign-off routing and floorplan targets in make signoff
+   * - 74
+     - low
+     - The scan swap stage skipped a gate whose test enable was not tied low without a word.
+     - The stage stops when a gate's test enable is neither ``scan_en`` nor ``test_mode``. With the rewiring taken out it stopped at the walker's first gate.
+     - the stage's guard; make check-scan
+   * - 75
+     - low
+     - The walker's figures from sign-off moved by more than the 2% that the release record allows (cells, power, setup and hold), and documents still gave the walker's insertion, the ECO's figures and the tool note of the earlier hold options.
+     - ``make signoff`` writes a new record before the release runs. The specification, the floorplan, integration and ECO documents and the tools note follow the release run.
+     - release runs

@@ -482,3 +482,91 @@ mean clock arrival at the partition's registers. The minimum delay is 0 at
 every port, so that each partition repairs hold against a top register
 clocked at its own mean arrival. Test mode and scan enable are static in both
 modes and get no setup budget in the flow.
+
+Hold margins
+------------
+
+Every hold repair pads a path only up to a margin, and each class of path has
+a margin of its own. The margins come from the difference between the
+flow's view of a layout and sign-off's extraction of the same layout.
+``make correlation`` measures it on the routed database of each level. It
+times every endpoint with the level's flow constraints on four views of the
+wires: the flow's estimate from placement, its estimate from the global
+routes, its own extraction after routing, and the SPEF files that sign-off
+extracted. Only the wires differ between the views. The figures below come
+from the routed layouts of commit 0d872f2, rebuilt with seven threads for
+the partitions (run 0 of the record of the power and area recovery), whose
+sign-off figures equal those of release 1.1.
+
+Worst difference of hold slack at the fast corner, sign-off less the flow,
+in ps (below 0, sign-off reads less slack than the flow):
+
+===========  ============  =========  =========  =========  =========
+Level        View          Internal   Scan hop   Ports      Memories
+===========  ============  =========  =========  =========  =========
+bank         placement     -11.2      -31.4      -18.7      -16.0
+bank         global route  -10.6      -13.7      -12.1      -14.2
+bank         extraction    -4.6       -4.4       -3.0       -4.1
+walker       placement     -8.5       -21.6      -15.4      -13.6
+walker       global route  -6.2       -17.5      -13.3      -14.9
+walker       extraction    -2.8       -5.2       -4.7       -4.3
+top          global route  -26.1      -127.1     -36.4      -96.6
+top          extraction    -7.7       -29.5      -17.1      -32.3
+===========  ============  =========  =========  =========  =========
+
+At the top, "memories" are the partitions' pins. One endpoint in a hundred
+differs by more than 3.6 ps in a partition, and by more than 24 ps at the
+top, after routing. The scan enable, which sign-off holds by case analysis,
+is left out. After routing, setup in the partitions differs by 5.5 ps at
+most, and mostly in sign-off's favour.
+
+The two extractions use the same rules of the kit and the same via
+resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5). Per net, sign-off's
+resistance is 2% higher and its capacitance 8 to 12% lower, because it
+keeps the couplings apart and grounds those under 0.1 fF. On long wires it
+also places the capacitance further from the driver. On the top's response
+wire ``u_bank0_response304`` (3.1 kohm, 43 fF) the Elmore delay is 66.8 ps
+on the flow's extraction and 81.3 ps on sign-off's, and the receiver's
+output comes 35 ps later. The flow's router has no other extraction engine,
+so each margin is set from the measured difference instead.
+
+Flat timing reads a bank's own paths exactly as the bank's run does (within
+0.06 ps at every endpoint, in the func mode at FF). The top's paths into a
+bank read at least 23 ps more hold in flat timing than against the bank's
+budget of 0, because the top's register and wire come first. A bank's ports
+therefore need no more margin than its registers.
+
+=======  ==========================  ======================  ================
+Level    Registers, scan hops and    Ports                   After routing
+         memories
+=======  ==========================  ======================  ================
+bank     5 ps                        5 ps                    5 ps, 5 ps
+walker   5 ps                        25 ps                   5 ps, 25 ps
+top      5 ps                        5 ps                    9 ps
+=======  ==========================  ======================  ================
+
+The walker's ports keep 25 ps, because the top holds the port buffer of
+``launch_grant_ready`` in place to keep that input's window, so it can't pad
+the path there. With 5 ps at the walker's ports, the top missed hold at that
+pin by 1.8 ps (run 4). The stages before routing pad only the ends under the
+margin. The stage after routing pads the ends that the flow's extraction
+reads under the margin, which covers sign-off's difference at the
+partitions. At the top, the classes that differ most after routing have
+their worst endpoints far from the limit, and the margin of 9 ps is the one
+that held flat timing at +8 ps in release 1.1. Hold is padded with the kit's
+delay cells (HB1xp67 to HB4xp67), which give more delay for their area than
+buffers. Everywhere else the flow still bars the smallest drives.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick when they are read. A stage that read them before
+its wires picked that register on other wires than sign-off does. On one
+layout the top's repair stage read hold at +9.0 ps and its finish stage, on
+the same wires, at -6.3 ps, and sign-off read -8.2 ps at the fill response
+inputs (run 9 of the record of the power and area recovery). Every stage now
+reads the constraints again once its wires are estimated or extracted.
+
+The response wires' repeaters follow the same comparison. Sign-off's slew at
+a response receiver was up to 1.73 times the flow's after routing. A wire
+whose receiver reads more than 180 ps on the flow's extraction gets a
+repeater, so that a wire without one stays under 180 x 1.73 = 311 ps at
+sign-off, against the limit of 320 ps.
