@@ -23,11 +23,6 @@ foreach lef [need CELL_LEFS] { read_lef -library $lef }
 # Keep every register by name, in its own polarity
 set_register_policy keep
 set_keep_registers
-
-# Clock gates from registers' enables, at the levels that the make include names
-if {[maybe CLOCK_GATING] eq "1"} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
-}
 set_design_rules -same_polarity -keep_tap_names
 set_flatten_separator /
 set_tie_cells -per_port

@@ -21,7 +21,6 @@ define run_synth
 	DONT_USE="$(DONT_USE_CELLS)" LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(call macro_libs,$(1))" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(call blackboxes,$(1))" \
 	SET_RC=$(PLATFORM_DIR)/setRC.tcl SDC_HELPER_DIR=$(SIGNOFF_DIR) SDC=constraints/$(1).flow.sdc \
-	CLOCK_GATING=$(if $(filter $(1),$(CLOCK_GATED_LEVELS)),1,0) \
 	$(SYNTH_TOOL) --run-record $(BUILD)/$(1)/logs/synth.run.json tools/synth.tcl \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -E "^Note: \[FLOW-040\]|^cells|^area|^worst slack" $(BUILD)/$(1)/logs/synth.log || true
