@@ -23,11 +23,6 @@ SLOW_LIB_FILES := $(foreach vt,RVT LVT SLVT,\
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-# Levels whose synthesis makes clock gates from registers' enables. The walker's registers idle through
-# most of the workload. The bank's busiest registers load every cycle and have no enable, and the top's
-# response stages load in most cycles, where gates saved 0.4 mW and unbalanced the top's clock taps.
-CLOCK_GATED_LEVELS := dpc_walker
-
 # The memories have no GDS and keep their LEF view
 GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 
@@ -111,18 +106,17 @@ FORCE:
 
 all: handoff
 
-# write_stamp(files[,settings]): hash of the files' contents and of the settings' text, rewritten only
-# when it changes
+# write_stamp(files): hash of the files' contents, rewritten only when it changes
 define write_stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); printf '%s' '$(2)'; } | sha256sum > $@.new
+	@cat $(1) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 define level_rules
 # Synthesis
 $(BUILD)/$(1)/stamps/synth.sha: FORCE $(RTL_$(1)) constraints/$(1).flow.sdc tools/synth.tcl $(call block_libs,$(1))
-	$$(call write_stamp,$(RTL_$(1)) constraints/$(1).flow.sdc tools/synth.tcl $(call block_libs,$(1)),$(if $(filter $(1),$(CLOCK_GATED_LEVELS)),clock gating))
+	$$(call write_stamp,$(RTL_$(1)) constraints/$(1).flow.sdc tools/synth.tcl $(call block_libs,$(1)))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	@echo "== synthesis of $(1)"
 	$$(call run_synth,$(1))

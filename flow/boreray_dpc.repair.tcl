@@ -62,9 +62,10 @@ proc free_response_wires {} {
 }
 
 # Put a repeater in the middle channel on each wire over the banks whose receiver sees more than
-# 180 ps of slew on these extracted wires. Sign-off read two such wires at 393 and 338 ps where this
-# extraction read 224 and 221 ps, and every other wire under 195 ps here
-set response_repeat_slew 180.0
+# 170 ps of slew on these extracted wires. Sign-off reads up to 1.79 times this extraction's slew on
+# them (322 ps where it read 179.7 ps, run 11 of the power and area recovery), so an unrepeated wire
+# stays under 305 ps against the limit of 320
+set response_repeat_slew 170.0
 proc repeat_slow_response_wires {} {
   global response_repeat_slew
   set block [ord::get_db_block]

@@ -7,8 +7,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL
 
 # Floorplan
 set core_utilization 0.54
-# Outline of the RTL freeze, which synthesis's clock gates would otherwise shrink by 1.8 um
-set core_size {65.34 65.34}
 set core_aspect 1.0
 set core_margin 0.54
 set macro_channel 10.0

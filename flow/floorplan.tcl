@@ -40,18 +40,13 @@ proc netlist_area {} {
 
 # Size and make the core from the netlist at the level's utilization and aspect, and at least as large as given
 proc outline {least_width least_height} {
-  global core_utilization core_aspect core_margin site_width row_height platform core_size
+  global core_utilization core_aspect core_margin site_width row_height platform
   global core_width core_height die_width die_height core_left core_right core_bottom core_top
   lassign [netlist_area] cell_area macro_area
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width [snap [expr {sqrt($core_area * $core_aspect)}] [expr {2 * $site_width}]]
   set core_height [snap [expr {$core_width / $core_aspect}] [expr {2 * $row_height}]]
-
-  # Keep a level's outline where its settings fix it
-  if {[info exists core_size]} {
-    lassign $core_size core_width core_height
-    puts "floorplan: core fixed by the level's settings"
-  } elseif {$core_width < $least_width || $core_height < $least_height} {
+  if {$core_width < $least_width || $core_height < $least_height} {
     puts "floorplan: the netlist fits a smaller core than the macros take, so the core is widened to them"
     set core_width [snap [expr {max($least_width, $least_height * $core_aspect)}] [expr {2 * $site_width}]]
     set core_height [snap [expr {$core_width / $core_aspect}] [expr {2 * $row_height}]]

@@ -38,35 +38,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Synthesis ties low the test enable of each clock gate that it makes from registers' enables. Tie it
-# to scan enable instead, so that the registers behind the gate shift; a tie cell left without a load
-# goes.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set test_enable [$inst findITerm SE]
-  set net [$test_enable getNet]
-  if {$net eq $scan_enable} continue
-  set tie ""
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-        set tie [$iterm getInst]
-      }
-    }
-  }
-  if {$net ne "NULL" && $tie eq ""} continue
-  $test_enable disconnect
-  $test_enable connect $scan_enable
-  incr gates
-  if {$tie ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
-}
-puts "scan: $gates clock gates of synthesis take scan enable"
-
-# Stop on any clock gate whose test enable is still neither scan enable nor test mode
+# Stop on a clock gate whose test enable is neither scan enable nor test mode, since its registers
+# would not shift
 set test_mode [$block findNet test_mode]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
