@@ -422,7 +422,7 @@ These rows review the top's floorplan and clock as changed by commits 4072b45 to
 Clock gates of synthesis and the hold margins of release 1.2
 ------------------------------------------------------------
 
-These rows review the power and area recovery of release 1.2: synthesis turning register enables into clock gates, with the scan swap stage moving each gate's test enable to ``scan_en``, and the hold margins for each class of path. The review read the change before it was committed, the builds of runs 5 and 6 of the record of the power and area recovery (gates in the walker and the top), their synthesis netlists and logs, and ran flat timing on run 5's netlists with the flow's own parasitics, the scan shift check on run 6's walker and run 5's top, and the reset check on run 5. It did not run the sign-off command. Rows 68 and 71 to 73 led to the top being left without gates of synthesis.
+These rows review the power and area recovery of release 1.2: synthesis turning register enables into clock gates, with the scan swap stage moving each gate's test enable to ``scan_en``, and the hold margins for each class of path. The review read the change before it was committed, the builds of runs 5 and 6 of the record of the power and area recovery (gates in the walker and the top), their synthesis netlists and logs, and ran flat timing on run 5's netlists with the flow's own parasitics, the scan shift check on run 6's walker and run 5's top, and the reset check on run 5. It did not run the sign-off command. Rows 68 and 71 to 73 led to the top being left without gates of synthesis, and row 76, found afterwards, to the walker too: release 1.2 has no gates of synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ These rows review the power and area recovery of release 1.2: synthesis turning 
    * - 73
      - low
      - Gates at the top saved 0.4 mW of its 23.1 mW (run 5), because its response stages load in most cycles of the workload, and they left 4 router violations where the shrunk walker moved its pins under the top's supply straps.
-     - The walker keeps the outline of the RTL freeze (``core_size``); the top gets no gates of synthesis.
+     - No level gets gates of synthesis, so the walker keeps the outline of the RTL freeze.
      - sign-off routing and floorplan targets in make signoff
    * - 74
      - low
@@ -473,3 +473,8 @@ These rows review the power and area recovery of release 1.2: synthesis turning 
      - The walker's figures from sign-off moved by more than the 2% that the release record allows (cells, power, setup and hold), and documents still gave the walker's insertion, the ECO's figures and the tool note of the earlier hold options.
      - ``make signoff`` writes a new record before the release runs. The specification, the floorplan, integration and ECO documents and the tools note follow the release run.
      - release runs
+   * - 76
+     - high
+     - With gates of synthesis in the walker alone and its ports at 25 ps, the top's sign-off read setup at -8.9 ps from ``launch_grant_ready`` to the walker's pin (run 11), inside the window of row 61. The gates put that input onto clock gate enables, whose checks come earlier in the cycle than a register's.
+     - The walker gets no gates of synthesis either. Their 1.8 mW (of the walker's 18.8 mW) stays unrecovered, and the power target is listed as missed.
+     - sign-off of the top in make signoff; signoff/pending

@@ -63,7 +63,7 @@ The planned cells were corrected after the build of commit 96c1b1a, from 21,000 
      - 153,552
      -
 
-The launch gate has ``WAVES`` = 32 slots, which sets its counters, its age matrix and the slot width. ``WAVES`` may lie from 24 to 40, and 32 is chosen for size. Trial syntheses of the walker at commit 04fe25e with ``WAVES`` alone changed gave 9,774 standard cells at 24 slots, 12,090 at 32 and 15,532 at 40 (no layout was run at 24 or 40). The size grows faster than the slot count, because the age matrix holds a flop for each pair of slots. With the quarter that the layout adds, 40 slots would exceed the walker's former plan of 19,000 cells, while 32 slots leave a margin and are the most that a five-bit slot number holds. Every SRAM, clock gate of the RTL and synchronizer is instantiated through a wrapper module (``dpc_sram_tag``, ``dpc_sram_data``, ``dpc_rf_64x64``, ``dpc_rf_128x64``, ``dpc_clock_gate``, ``dpc_sync``). In the walker, synthesis also turns the enables of registers of eight bits or more into clock gates (ICGx1), because its registers idle through most of the workload. The simulation models of the macros are the project's own, because the kit's models of these four macros are stubs, have other ports, or OR their writes.
+The launch gate has ``WAVES`` = 32 slots, which sets its counters, its age matrix and the slot width. ``WAVES`` may lie from 24 to 40, and 32 is chosen for size. Trial syntheses of the walker at commit 04fe25e with ``WAVES`` alone changed gave 9,774 standard cells at 24 slots, 12,090 at 32 and 15,532 at 40 (no layout was run at 24 or 40). The size grows faster than the slot count, because the age matrix holds a flop for each pair of slots. With the quarter that the layout adds, 40 slots would exceed the walker's former plan of 19,000 cells, while 32 slots leave a margin and are the most that a five-bit slot number holds. Every SRAM, clock gate and synchronizer is instantiated through a wrapper module (``dpc_sram_tag``, ``dpc_sram_data``, ``dpc_rf_64x64``, ``dpc_rf_128x64``, ``dpc_clock_gate``, ``dpc_sync``). The simulation models of the macros are the project's own, because the kit's models of these four macros are stubs, have other ports, or OR their writes.
 
 Addressing and memories
 -----------------------
