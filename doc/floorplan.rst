@@ -220,10 +220,11 @@ placement. The wire between a driver and its receiver is kept from repair,
 so the router takes it straight up over both bank rows on M7, the only layer
 that crosses a bank, for about 220 um. The receiver's own loads, which reach
 up to 250 um along the north strip to the crossbar's nine preload slices, are
-left to repair. After routing, each wire whose receiver sees more than 180 ps
-of slew on the flow's extraction gets a repeater in the middle channel: six
-wires in the layout of commit 56fae48, two of which had read 393 and 338 ps
-at sign-off without one. The response stage's ready flop keeps its place
+left to repair. After routing, each wire whose receiver sees more than 170 ps
+of slew on the flow's extraction gets a repeater in the middle channel (180 ps
+up to release 1.1: six wires in the layout of commit 56fae48, two of which had
+read 393 and 338 ps at sign-off without one; the threshold is derived under
+Hold margins). The response stage's ready flop keeps its place
 beside the bank's ``resp_ready`` pin.
 
 In the earlier layouts both buses ran up the channel between the bank
@@ -566,7 +567,8 @@ inputs (run 9 of the record of the power and area recovery). Every stage now
 reads the constraints again once its wires are estimated or extracted.
 
 The response wires' repeaters follow the same comparison. Sign-off's slew at
-a response receiver was up to 1.73 times the flow's after routing. A wire
-whose receiver reads more than 180 ps on the flow's extraction gets a
-repeater, so that a wire without one stays under 180 x 1.73 = 311 ps at
+a response receiver was up to 1.73 times the flow's after routing in release
+1.1, and 1.79 times on the top of run 11 (322 ps against 179.7 ps). A wire
+whose receiver reads more than 170 ps on the flow's extraction gets a
+repeater, so that a wire without one stays under 170 x 1.79 = 305 ps at
 sign-off, against the limit of 320 ps.
