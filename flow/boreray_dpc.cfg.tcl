@@ -112,8 +112,12 @@ foreach block $block_masters {
 # Repair margins
 set setup_margin 10
 set power_recovery 0
+# Ports take 15 ps: their budgets count from the register nearest the mean clock arrival, and which
+# register that is moves with the wires, so a fill response input that read +9.4 ps after the repair
+# read -0.9 ps at sign-off (run 12 of the power and area recovery)
 set hold_margin 5
-set port_hold_margin 5
+set port_hold_margin 15
+set other_clock_ports {axi_* core_rst_n ctrl_rst_n}
 
 # Delay cells pad hold, though the rest of the flow bars the smallest drives
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

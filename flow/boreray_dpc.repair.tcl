@@ -7,7 +7,9 @@
 # by padding every narrowly met end (927 hold buffers). Padding the whole top at 10 ps had put
 # 1,380 hold buffers into it and touched 2,279 nets, whose new routes left 1,079 violations
 set repair_hold_margin 9
-set repair_port_hold_margin 9
+
+# The ports keep the 15 ps of the stages before routing (top settings)
+set repair_port_hold_margin 15
 set repair_route_iterations 20
 
 # Balance the clock a third time on the routed wires, whose trunks came out 18 to 46 ps faster than on

@@ -68,16 +68,25 @@ proc tool_hook {} {
 # register, scan hops, memory pins), port_margin on the paths from and to its ports. Every minimum port
 # delay of the flow constraints is 0, so the ports take the difference as a lower minimum delay for the
 # repair alone, and the constraints are read again after it. The clock, scan enable and test mode
-# ports keep theirs. Cells in hold_buffer_cells may pad hold although the level bars them otherwise.
+# ports keep theirs, and so do the ports of other clocks than the core clock (other_clock_ports). Cells
+# in hold_buffer_cells may pad hold although the level bars them otherwise.
 proc repair_hold {margin port_margin} {
   set extra [expr {$port_margin - $margin}]
   if {$extra != 0} {
-    set inputs [lmap port [all_inputs] {
-      if {[get_full_name $port] in {clk test_mode scan_en}} continue
-      set port
-    }]
-    set_input_delay {*}$::core_arrival -min [expr {-$extra}] $inputs
-    set_output_delay {*}$::core_arrival -min [expr {-$extra}] [all_outputs]
+    set skipped [concat {clk test_mode scan_en} [expr {[info exists ::other_clock_ports] ? $::other_clock_ports : {}}]]
+    foreach direction {inputs outputs} {
+      set ports [lmap port [all_$direction] {
+        set name [get_full_name $port]
+        if {[llength [lmap pattern $skipped { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        set port
+      }]
+      if {![llength $ports]} continue
+      if {$direction eq "inputs"} {
+        set_input_delay {*}$::core_arrival -min [expr {-$extra}] $ports
+      } else {
+        set_output_delay {*}$::core_arrival -min [expr {-$extra}] $ports
+      }
+    }
   }
   if {[info exists ::hold_buffer_cells] && [llength $::hold_buffer_cells]} {
     unset_dont_use $::hold_buffer_cells
