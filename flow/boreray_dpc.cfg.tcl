@@ -117,8 +117,10 @@ set power_recovery 0
 # read -0.9 ps at sign-off (run 12 of the power and area recovery)
 set hold_margin 5
 set port_hold_margin 15
-# The control clock's ports, its forwarded clock and the resets keep their own constraints in the repair
-set other_clock_ports {axi_* ctrl_clk_out core_rst_n ctrl_rst_n}
+# The control clock's ports, its forwarded clock and the resets keep their own constraints in the
+# repair, and so does launch_grant_ready, whose window has no room for a hold pad: at 15 ps a pad in
+# front of its port buffer took setup at the walker's pin to -8.0 ps
+set ports_without_margin {axi_* ctrl_clk_out core_rst_n ctrl_rst_n launch_grant_ready}
 
 # Delay cells pad hold, though the rest of the flow bars the smallest drives
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

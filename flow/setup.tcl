@@ -68,12 +68,12 @@ proc tool_hook {} {
 # register, scan hops, memory pins), port_margin on the paths from and to its ports. Every minimum port
 # delay of the flow constraints is 0, so the ports take the difference as a lower minimum delay for the
 # repair alone, and the constraints are read again after it. The clock, scan enable and test mode
-# ports keep theirs, and so do the ports of other clocks than the core clock (other_clock_ports). Cells
-# in hold_buffer_cells may pad hold although the level bars them otherwise.
+# ports keep theirs, and so do the ports that the level lists in ports_without_margin. Cells in
+# hold_buffer_cells may pad hold although the level bars them otherwise.
 proc repair_hold {margin port_margin} {
   set extra [expr {$port_margin - $margin}]
   if {$extra != 0} {
-    set skipped [concat {clk test_mode scan_en} [expr {[info exists ::other_clock_ports] ? $::other_clock_ports : {}}]]
+    set skipped [concat {clk test_mode scan_en} [expr {[info exists ::ports_without_margin] ? $::ports_without_margin : {}}]]
     foreach direction {inputs outputs} {
       set ports [lmap port [all_$direction] {
         set name [get_full_name $port]
