@@ -128,6 +128,29 @@ release_1_1                   boreray_dpc   sign-off       +21.0    0        +8.
                               rev. B
 release_1_1                   all five      sign-off       as above -        as above  -          -        -            SIGNOFF PASS with
                                             --release                                                                   --release at each
+power_area_recovery           dpc_bank      sign-off,      +33.7    0        +3.0      0          0        18,602 cells run 4: 5 ps hold
+                                            partial                                                                     margins, 1,108 hold
+                                                                                                                        buffers (7,701)
+power_area_recovery           dpc_walker    sign-off,      -        -        -         -          -        12,266 cells run 5: clock gates of
+                                            power                                                                       synthesis, 16.9 mW
+                                                                                                                        (18.8); not adopted
+power_area_recovery           boreray_dpc   sign-off,      +18.2    0        -8.2      0 edges    0        33,652 cells run 9: port budgets
+                                            partial                                                                     from another
+                                                                                                                        register than
+                                                                                                                        sign-off's
+power_area_recovery           boreray_dpc   sign-off,      -8.9     -8.9     +4.2      0 edges    0        34,545 cells run 11: walker's gates
+                                            partial                                                                     at launch_grant_ready
+power_area_recovery           boreray_dpc   sign-off,      +16.3    0        -0.9      0 edges    0        34,080 cells run 12: ports at 5 ps
+                                            partial
+signoff_1_2                   dpc_bank      sign-off       +31.5    0        +3.7      0          0        3,451 um2    SIGNOFF PASS, make
+                                                                                                                        signoff, 03dedcd
+signoff_1_2                   dpc_walker    sign-off       +22.5    0        +5.3      0          0        1,964 um2    SIGNOFF PASS, same
+signoff_1_2                   boreray_dpc   sign-off       +12.8    0        +3.6      0 edges    0        5,364 um2    SIGNOFF PASS, same;
+                                                                                                                        flat hold -0.6 ps
+signoff_1_2                   dpc_bank rev. sign-off       +32.9    0        +3.3      0          0        3,464 um2    SIGNOFF PASS, same;
+                              B                                                                                         ECO +150 cells
+signoff_1_2                   boreray_dpc   sign-off       +12.8    0        +3.6      0 edges    0        5,364 um2    SIGNOFF PASS, same
+                              rev. B
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
