@@ -95,24 +95,24 @@ Every change of revision B is gated by ``hold``, and ``hold`` equals the data in
 Results
 -------
 
-The last run started from the revision A bank that the flow had routed just before. Its figures:
+The last run started from the revision A bank that the flow had routed just before, in ``make signoff`` at commit 03dedcd, whose bank pads hold to 5 ps (release 1.2). The slacks are the flow's own. Its figures:
 
 ================================= ===================== =====================
 figure                            revision A (start)    revision B (ECO)
 ================================= ===================== =====================
-cells added                                             138
+cells added                                             150
 cells moved                                             0
 cells resized                                           0
 cells removed                                           3
-nets routed again                                       274
-worst setup slack, ps             26.7                  29.3
-worst hold slack, ps              17.8                  12.3
+nets routed again                                       294
+worst setup slack, ps             21.2                  24.9
+worst hold slack, ps              5.2                   2.7
 routing violations                0                     0
 antenna violations                                      0
 longest scan chain, flops         202                   203
 ================================= ===================== =====================
 
-Cells added and moved together stay within the limit of 200. Of the 138 added cells, 79 come from the patch (30 choices, their selects, copied gates and the new register) and the rest are copies of the patch's tie cells and buffers of the setup repair. The 3 removed cells computed the compare error flags of revision A, which the patch replaces. Fill was taken out and put back: 26,938 of the 27,164 fill cells stand as before. The slacks are estimates, because the SRAMs have typical Liberty only.
+Cells added and moved together stay within the limit of 200. Of the 150 added cells, 79 come from the patch (30 choices, their selects, copied gates and the new register) and the rest are copies of the patch's tie cells and buffers of the setup and hold repair. The 3 removed cells computed the compare error flags of revision A, which the patch replaces. Fill was taken out and put back: 29,168 of the 29,423 fill cells stand as before. Up to release 1.1, with hold padded to 25 ps in the bank, the ECO added 138 cells and left 12.3 ps of hold. The slacks are estimates, because the SRAMs have typical Liberty only.
 
 ================================================= ============ ============
 testbench figure                                  revision A   revision B

@@ -543,7 +543,7 @@ Level    Registers, scan hops and    Ports                   After routing
 =======  ==========================  ======================  ================
 bank     5 ps                        5 ps                    5 ps, 5 ps
 walker   5 ps                        25 ps                   5 ps, 25 ps
-top      5 ps                        5 ps                    9 ps
+top      5 ps                        15 ps                   9 ps, 15 ps
 =======  ==========================  ======================  ================
 
 The walker's ports keep 25 ps, because the top holds the port buffer of
@@ -564,7 +564,14 @@ its wires picked that register on other wires than sign-off does. On one
 layout the top's repair stage read hold at +9.0 ps and its finish stage, on
 the same wires, at -6.3 ps, and sign-off read -8.2 ps at the fill response
 inputs (run 9 of the record of the power and area recovery). Every stage now
-reads the constraints again once its wires are estimated or extracted.
+reads the constraints again once its wires are estimated or extracted. The
+register still moves a little between the flow's wires and sign-off's: a
+fill response input that read +9.4 ps after the top's repair read -0.9 ps at
+sign-off (run 12), so the top's ports take 15 ps before and after routing.
+The control clock's ports, its forwarded clock, the resets and
+``launch_grant_ready`` keep their own constraints in that repair. At 15 ps the
+repair put a hold pad in front of ``launch_grant_ready``'s port buffer, which
+took setup at the walker's pin to -8.0 ps (run 13).
 
 The response wires' repeaters follow the same comparison. Sign-off's slew at
 a response receiver was up to 1.73 times the flow's after routing in release

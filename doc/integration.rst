@@ -131,19 +131,19 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
      - the top's whole sign-off runs
    * - cells of the change in each bank
      -
-     - 138 added, 0 moved (limit 200)
-     - the ECO's log, rebuilt for this hand-off
+     - 150 added, 0 moved (limit 200)
+     - the ECO's log in ``make signoff`` at commit 03dedcd
    * - bank setup at SS, hold at FF
-     - +29.6 ps, +16.0 ps
-     - +31.0 ps, +14.9 ps
+     - +31.5 ps, +3.7 ps
+     - +32.9 ps, +3.3 ps
      - the banks' whole sign-off runs
    * - top setup at SS, hold at FF
-     - +21.0 ps, +8.3 ps
-     - +21.0 ps, +8.3 ps
+     - +12.8 ps, +3.6 ps
+     - +12.8 ps, +3.6 ps
      - the tops' whole sign-off runs
    * - flat setup at SS and hold at FF across the levels, func
-     - +6 ps, +8 ps
-     - +6 ps, +8 ps
+     - +8 ps, -0.6 ps (missed)
+     - +9 ps, -0.0 ps (missed by under 0.5 ps)
      - ``make check-flat`` and ``make checks-revb``
    * - longest bank chain
      - 202 flops
@@ -152,14 +152,14 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
    * - sign-off
      - SIGNOFF PASS at every level
      - SIGNOFF PASS for the bank and the top
-     - ``make signoff`` from a clean checkout at commit 2615102
+     - ``make signoff`` from a clean checkout at commit 03dedcd
 
-The whole runs are those of ``make signoff`` at commit 2615102 (run record Release 1.1), which also gives their commands. The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
+The whole runs are those of ``make signoff`` at commit 03dedcd (run record of the release 1.2 candidate), which also gives their commands. Release 1.1's figures are in its run record. The hold margins of release 1.2 leave less hold in hand inside each level than release 1.1 did (+3.7 ps in a bank against +16.0 ps), since they are set from the measured difference between the flow and sign-off (floorplan document, Hold margins). The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
 
 Clocks and resets
 -----------------
 
-Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 2615102 (``make signoff`` from a clean checkout; the clock figures equal those of commit a96fc8b) the core registers of the whole block are clocked from about 463 to 538 ps after ``clk`` at SS (flat check, midway between early and late arrival), the latest control register at 467 ps, and the flat skew is 75.0 ps. At FF the core registers are clocked from about 291 to 344 ps after ``clk``, with a flat skew of 52.5 ps. The revision B banks give the same figures within 0.1 ps. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
+Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 03dedcd (``make signoff`` from a clean checkout) the core registers of the whole block are clocked up to 523.2 ps after ``clk`` at SS and 333.0 ps at FF (flat check), the latest control register at 460.7 ps at SS, and the flat skew is 74.9 ps at SS and 50.0 ps at FF. The revision B banks' clock figures were not checked in that run. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
 
 Port timing
 -----------
@@ -180,7 +180,7 @@ VSS      M7      98       0.544 um   3.824 and 527.624 um                   2.15
 
 The straps stand in pairs every 5.4 um, each VSS strap 0.192 um west of its VDD strap (the top's LEF in the hand-off of commit 53bee3b). Inside, they join the banks' M6 pins and, through the top's M6 straps, the walker's M5 pins.
 
-The static drop inside the block is budgeted at 1% at the top level and 2% inside each partition, against the chip's 3% a rail. Sign-off reads 1.55% inside a bank in both revisions, 0.46% inside the walker and 0.61% at the top with the partitions counted, and the block draws 184.8 mW at TT in both revisions (the whole runs above). The power counts the SRAMs from their typical views, and the drop takes each 64x256 SRAM at 2.5 mW and every other macro at 1 mW, so both are estimates.
+The static drop inside the block is budgeted at 1% at the top level and 2% inside each partition, against the chip's 3% a rail. Sign-off reads 1.55% inside a bank in both revisions, 0.46% inside the walker and 0.61% at the top with the partitions counted, and the block draws 178.76 mW at TT (the whole runs above; release 1.1 drew 180.0 mW), of which about 107 mW is the banks' SRAMs. The standard cells of the four banks, the walker and the top take 21,131.7 um2 (23,637 um2 in release 1.1). The power counts the SRAMs from their typical views, and the drop takes each 64x256 SRAM at 2.5 mW and every other macro at 1 mW, so both are estimates.
 
 Scan
 ----
@@ -211,12 +211,12 @@ Figures that rest on the SRAM views
 The kit gives the SRAMs (fakeram7_64x256, fakeram_32x46, fakeregfile_64x64 and fakeregfile_128x64) a typical Liberty view only. The flow reads that view at every corner with a derate of 10% early and late, so the SS and FF views of the bank and the walker time their SRAMs with typical data. Take these figures as estimates:
 
 - Every timing figure of a path that starts at an SRAM, ends at one or passes through one. Among them is the bank's path from the tag macro to the data macro's address, with 240 ps of the tag macro's clock to output, the 218 ps of its typical view with the derate (specification, section Bank pipeline). So are the banks' and the walker's slacks wherever such a path sets them, and every arc of the timing views that passes an SRAM.
-- The power of the SRAMs, and every power figure that counts it, such as the block's 184.8 mW at TT.
+- The power of the SRAMs, and every power figure that counts it, such as the block's 178.76 mW at TT.
 - The static drop, which takes each 64x256 SRAM at 2.5 mW and every other macro at 1 mW.
 
 State of this delivery
 ----------------------
 
-Every level is signed off in both revisions in the whole runs named above. The hand-off was built by ``make handoff`` at commit 53bee3b from the layouts that those runs judged. The MD5 sums of the top's, the bank's and the walker's DEF begin with a294914e, 2eaf4c63 and 3393cca6, as the run record gives them. The revision B bank was rebuilt by its ECO on the same branch, which again added 138 cells and moved none, and its DEF, netlist, views and SPEF came out byte for byte as in the build that it started from. ``make check-handoff`` passed on the tree. The sign-off command was not run on the hand-off files themselves.
+Every level is signed off in both revisions in the whole runs named above. The hand-off of the release 1.2 candidate was built by ``make signoff`` at commit 03dedcd (its ``make handoff`` step) from the layouts that those runs judged. The MD5 sums of the top's, the bank's and the walker's DEF begin with 24757f14, 93966e86 and 4c2e50ed. The revision B bank was rebuilt by its ECO in the same run, which added 150 cells and moved none. ``make check-handoff`` passed on the tree. The sign-off command was not run on the hand-off files themselves. Release 1.1's hand-off was built at commit 53bee3b; its run record gives its sums.
 
 Flat timing across the levels still misses setup in both revisions on the walker's ``launch_req_ready`` output, as the table above gives. The project overview lists this and the other open items in its section Open items, and they bind any use of these views.

@@ -20,19 +20,19 @@ Levels
      - 4
      - lane arbiter, request and tag stages, codeword compare and way select, data and check read, SEC-DED correct, dword aligner, response queue, MSHRs and miss queue, fill staging with SEC-DED encode, valid and LRU flops
      - 2 x fakeram_32x46 (tags), 2 x fakeram7_64x256 (data), 1 x fakeregfile_64x64 (check)
-     - 25,000 each
+     - 18,500 each
    * - ``dpc_walker``
      - 1
      - bind-table walker, launch gate (slot allocator, fetch counters, age matrix, release), preload sequencer, grant queue
      - fakeregfile_64x64 (wave records), fakeregfile_128x64 (preload map)
-     - 15,000
+     - 14,000
    * - ``boreray_dpc``
      - top
      - request crossbar, return crossbar and preload registers, fill port, AXI4-Lite registers, clock divider, reset synchronizers
      - none of its own
-     - 38,000
+     - 34,500
 
-The planned cells were corrected after the build of commit 96c1b1a, from 21,000 a bank, 19,000 for the walker and 10,000 for the top (113,000 in all) to about 153,000 in all. The table below gives that build's counts, in which the partitions' layouts are those of commit 5b06a45. Counts are of standard cells, tie cells included. Macros, partitions, and tap, fill and decap cells are not counted.
+The planned cells were corrected after the build of commit 96c1b1a, from 21,000 a bank, 19,000 for the walker and 10,000 for the top (113,000 in all) to about 153,000 in all, and again for release 1.2, whose hold margins follow the correlation in the floorplan document (Hold margins), to about 122,000 in all. The table below gives the counts of ``make signoff`` at commit 03dedcd. Counts are of standard cells, tie cells included. Macros, partitions, and tap, fill and decap cells are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -43,24 +43,24 @@ The planned cells were corrected after the build of commit 96c1b1a, from 21,000 
      - routed
      - reason for the planned size
    * - ``dpc_bank``
-     - 14,926
+     - 14,931
      - 14,898
-     - 25,236
-     - the layout adds about 10,300 cells, 7,700 of them hold buffers
+     - 18,421
+     - the layout adds about 3,500 cells, 1,000 of them hold buffers (7,700 up to release 1.1)
    * - ``dpc_walker``
-     - 12,090
+     - 12,092
      - 12,078
-     - 15,038
-     - with 32 slots the walker synthesizes to fewer cells than planned, and the layout adds about 3,000
+     - 13,866
+     - with 32 slots the walker synthesizes to fewer cells than planned, and the layout adds about 1,800, 330 of them hold buffers
    * - ``boreray_dpc``
-     - 20,966
-     - 20,934
-     - 37,570
-     - the response and fill request stages took the top to about 6,100 flops, and the layout adds about 16,600 cells, mostly buffers on the wires across the die
+     - 20,516
+     - 21,619
+     - 34,196
+     - the response and fill request stages took the top to about 6,100 flops, and the layout adds about 13,700 cells, mostly buffers on the wires across the die
    * - total, four banks
-     - 92,760
-     - 92,604
-     - 153,552
+     - 92,332
+     - 93,289
+     - 121,746
      -
 
 The launch gate has ``WAVES`` = 32 slots, which sets its counters, its age matrix and the slot width. ``WAVES`` may lie from 24 to 40, and 32 is chosen for size. Trial syntheses of the walker at commit 04fe25e with ``WAVES`` alone changed gave 9,774 standard cells at 24 slots, 12,090 at 32 and 15,532 at 40 (no layout was run at 24 or 40). The size grows faster than the slot count, because the age matrix holds a flop for each pair of slots. With the quarter that the layout adds, 40 slots would exceed the walker's former plan of 19,000 cells, while 32 slots leave a margin and are the most that a five-bit slot number holds. Every SRAM, clock gate and synchronizer is instantiated through a wrapper module (``dpc_sram_tag``, ``dpc_sram_data``, ``dpc_rf_64x64``, ``dpc_rf_128x64``, ``dpc_clock_gate``, ``dpc_sync``). The simulation models of the macros are the project's own, because the kit's models of these four macros are stubs, have other ports, or OR their writes.

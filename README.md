@@ -4,45 +4,47 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 <img src="runs/boreray_dpc.png" alt="Layout of the top level" width="480">
 
-**Status:** Signed off at every level in both revisions. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit 2615102 on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO), gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B, and the project's checks passed on both revisions: scan shift through every chain, known control outputs after reset, flat timing across the three levels, clock insertion and skew, floorplan and scan targets, and the hand-off files. Release 1.1 followed on the same build: `signoff run signoff/NAME.toml --release` on each of the five configurations gave SIGNOFF PASS, each comparing its figures with the record of that run. CI (`.ci/run`) passed from a fresh clone with an empty HOME in 10 minutes 7 seconds at commit b0ee0ca (11 passed). The RTL is frozen at commit c2eb692 (tag `rtl-freeze`): from there on an RTL change needs a reason from a report, a review or a failing test, and the top's changes of commit acae0ba give theirs in the design review (rows 41 to 43). signoff/pending is empty.
+**Status:** Not signed off: one flat hold miss of 0.6 ps. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit 03dedcd on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO) with the hold margins of release 1.2 and ran the sign-off command whole on the five configurations and the project's checks on both revisions. The sign-off command gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B. Of the project's checks, scan shift through every chain, known control outputs after reset, the clock check, the floorplan and scan targets and the hand-off files passed on revision A, but flat timing missed hold at FF by 0.6 ps at one of the top's fill response inputs in both revisions (signoff/pending), so the design is not signed off. The release runs with `--release` were not run, so release 1.2 is not out; release 1.1 (commit b0ee0ca) stays the released design and is still built by its commit. CI (`.ci/run`) passed from a fresh clone of commit 03dedcd with an empty HOME: 11 passed, 0 failed, in 14 minutes 4 seconds, while the last project checks of `make signoff` ran beside it. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`) and is unchanged. signoff/pending lists two misses: the power target of release 1.2 and the flat hold miss.
 
-**Release:** 1.1 is commit b0ee0ca, made from the build of commit 2615102 by `make signoff` and the five release runs of 22 December (record [release_1_1.rst](runs/release_1_1.rst)). Against release 1.0 (commit ba1ab5b, record [release_1_0.rst](runs/release_1_0.rst)) only the top's layout changed, from its post-route repair on: that repair now mends hold only at the endpoints under its margin of 9 ps, and adds 8 hold buffers where it added 927 (record [top_hold_residue.rst](runs/top_hold_residue.rst)). The commits between 2615102 and the release change records, documents, the tools note, signoff/pending and a report script, none of them an input of a layout stage.
+**Release 1.2 work (power and area recovery):** the hold repair of every level now pads each class of path to a margin that comes from the measured difference between the flow's view of the wires and the sign-off command's extraction (floorplan document, Hold margins; `make correlation`), pads only the endpoints under it, and uses the kit's delay cells. A bank places 18,421 cells with 926 hold buffers before routing (25,236 and 7,701 in release 1.1), the walker 321 hold buffers (1,572) and the top 361 before routing (2,370). The standard-cell area of four banks, the walker and the top is 21,131.7 um2 (4 x 3,450.9 + 1,963.6 + 5,364.5), 10.6% under release 1.1's 23,637 um2. Power at TT in the workload window, with the banks' SRAMs (26.7 mW a bank, estimate) taken out, is 72.0 mW (the top's 178.76 mW less 4 x 26.7 mW), 1.7% under release 1.1's 73.2 mW: the registers that draw it load every cycle or in most cycles of the workload, clock gates made by synthesis saved 2.3 mW but broke the launch window at the top and were taken out, and the 10% target is missed (record [power_area_recovery.rst](runs/power_area_recovery.rst)).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run at commit 2615102 (its whole `signoff run ... -j 12 --record` of each configuration and its project checks), unless the last column names another run; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates. The run is recorded in [release_1_1.rst](runs/release_1_1.rst).
+Every figure below comes from that `make signoff` run at commit 03dedcd (its whole `signoff run ... -j 12 --record` of each configuration and its project checks), unless the last column names another run; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 909 ps | 0 ps | +29.6 ps (revision B +31.0 ps) | +33.1 ps | +21.0 ps (revision B +21.0 ps) | whole runs |
-| hold at FF | 0 ps | +16.0 ps (B +14.9 ps) | +12.4 ps | +8.3 ps, both modes (B +8.3 ps) | whole runs |
-| flat timing across the levels | 0 ps setup and hold, both modes, SS and FF | | | setup +6 ps at SS and hold +8 ps at FF in the functional mode, +343 ps and +8 ps in shift; revision B +6 ps and +8 ps | `make check-flat`, `make checks-revb` |
+| setup at SS, 5% OCV, 909 ps | 0 ps | +31.5 ps (revision B +32.9 ps) | +22.5 ps | +12.8 ps (revision B +12.8 ps) | whole runs |
+| hold at FF | 0 ps | +3.7 ps (B +3.3 ps) | +5.3 ps | +3.6 ps, both modes (B +3.6 ps) | whole runs |
+| flat timing across the levels | 0 ps setup and hold, both modes, SS and FF | | | setup +8 ps at SS and hold -0.6 ps at FF in the functional mode (**missed**, at `fill_rsp_data[347]` to `u_fill_port/entry_data[859]`, signoff/pending), +346 ps and a hold miss of under 0.5 ps in shift; revision B the same within 1 ps | `make check-flat`, `make checks-revb` |
 | hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the top's whole run |
 | hit latency | at most 9 cycles | | | 9 | as above |
-| first replay after a fill | shorter in revision B | 14 cycles in A, 11 in B | | | `make eco-bench-reference` (ECO record, commit bd72d25) |
-| clock insertion | 595 ps to a register, 260 ps inside a partition, 595 ps less the partition's own insertion to its pin (bank 401 ps, walker 452 ps) | 194 to 196 ps inside | 143 ps inside | 538 ps to the latest register; 315 to 342 ps to the bank pins, 362 ps to the walker's pin | `make check-clock` at SS |
-| skew | 100 ps flat | 26 ps | 15 ps | 75.0 ps flat at SS (B 75.1 ps), 52.5 ps at FF | partitions: whole runs; flat: `make check-clock` |
-| port-register skew | 45 ps around the mean | passes (B passes) | passes | passes (B passes) | clocks check of the whole runs |
-| outline | top 2:1, bank 3:2 at 52%, walker square at 54%, channels at most 12 um; die area at most 13,040, 4,415 and 142,900 um2 | 139.5 x 93.4 um, 51.9%, 13,035.5 um2 | 66.4 x 66.4 um, 53.9%, 4,411.6 um2 | 534.6 x 267.3 um, channels 11.9 um, 142,898.6 um2 | `make check-floorplan` |
-| global route | no gcell edge short of tracks | 0 | 0 | 0 | flow |
-| scan chains | at most 250 flops, bank 248 | 28 of at most 202 (B: 203) | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists; `make check-scan` and `make eco-scan-top` shift every chain |
-| SLVT share | at most 32% of cells | 11.0% | 11.9% | 1.4% | flow finish reports |
-| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.61% with the partitions counted (B 0.61%) | whole runs |
-| coverage, lines and branches | at least 90% | 100% and 100% (B 100% and 99.2%) | 98.7% and 98.8% | 99.6% and 99.5% (B 99.6% and 99.3%) | whole runs |
-| mutants caught, all and control | 85% and 70% | 90% and 85% (B 90% and 90%) | 93.3% and 90% | 93.3% and 80% (B 93.3% and 75%) | whole runs |
-| DRC and LVS | no error beyond a stock block's | clean in both revisions | clean | clean in both revisions (134,194 markers in rules that stock blocks break too, not judged; B 134,262); no router violation | whole runs |
-| revision B ECO | at most 200 cells added or moved | 138 added, 0 moved | | | revision B bank's whole run (goal eco_cells_added_or_moved) |
-| sign-off verdict | SIGNOFF PASS | PASS, and PASS for B | PASS | PASS, and PASS for B | whole runs |
+| clock insertion and skew | 595 ps to a register, 260 ps inside a partition; 100 ps flat skew | | | latest core register 523.2 ps at SS, latest in a bank 193.8 ps, in the walker 142.1 ps; bank pins 302.0 to 330.2 ps (limit 401), walker pin 354.5 ps (limit 452); flat skew 74.9 ps at SS and 50.0 ps at FF (revision A; revision B's clock check was not run) | `make check-clock` |
+| port-register skew | 45 ps around the mean | passes | passes | passes | clocks check of the whole runs |
+| outline | top 2:1, bank 3:2 at 52%, walker square at 54%; die area at most 13,040, 4,415 and 142,900 um2 | 139.5 x 93.4 um, 13,035.5 um2 | 66.4 x 66.4 um, 4,411.6 um2 | 534.6 x 267.3 um, 142,898.6 um2 | `make check-floorplan` |
+| scan chains | at most 250 flops, bank 248 | 28 of at most 202 | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists; `make check-scan` |
+| SLVT share | at most 32% of cells | 12.1% | 13.0% | 1.5% | flow finish reports |
+| hold-repair buffers (release 1.2) | bank at most 1,500; walker and top before routing at most half of release 1.1's | 926 before routing, 996 in all (7,701) | 321 (1,572) | 361 before routing (2,370), 523 in all | `make layout-cells` |
+| placed cells (release 1.2) | bank at most 19,000 | 18,421 (25,236) | 13,866 (15,038) | 34,196 (38,706) | flow finish reports |
+| standard-cell area (release 1.2) | four banks, walker and top at least 10% under 23,637 um2 | 3,450.9 um2 (4,041.8) | 1,963.6 um2 (2,060.5) | 5,364.5 um2 (5,409.6); 21,131.7 um2 in all, 10.6% less | whole runs |
+| power at TT, workload, SRAMs out (release 1.2) | at least 10% under 73.2 mW | 34.24 mW with SRAMs (34.53) | 18.76 mW (18.76) | 178.76 mW with the partitions; 72.0 mW without the banks' SRAMs, 1.7% less: **missed** | whole runs; SRAMs estimates |
+| static IR drop | 2% a partition, 1% top | 1.55% (B 1.55%) | 0.46% | 0.61% with the partitions counted | whole runs |
+| coverage and mutants | lines and branches 90%; mutants 85% and 70% | 100% and 100%; 90% and 85% | 98.7% and 98.8%; 93.3% and 90% | 99.6% and 99.5%; 93.3% and 80% | whole runs |
+| DRC and LVS | no error beyond a stock block's | clean | clean | clean; no router violation | whole runs |
+| revision B ECO | at most 200 cells added or moved | 150 added, 0 moved | | | ECO log |
+| sign-off verdict | SIGNOFF PASS | PASS (B PASS) | PASS | PASS (B PASS) | whole runs |
 
-The layouts are bank final.def 2eaf4c63 (25,236 cells), walker 3393cca6 (15,038 cells) and top 166706d4 (38,706 cells, cell area 5,409.6 um2); the partitions' are those of commit 5b06a45, rebuilt bit for bit. The runs table and the records are in [runs/](runs/README.rst); the trials that led to the top's present layout are in [top_walker_window.rst](runs/top_walker_window.rst), [top_clock_trunk.rst](runs/top_clock_trunk.rst) and [top_hold_residue.rst](runs/top_hold_residue.rst). runs/signoff.csv holds the figures of the latest whole run of each configuration made with `--record`.
+The runs table and the records are in [runs/](runs/README.rst). runs/signoff.csv holds the figures of the latest whole run of each configuration made with `--record`.
 
 The die and core outlines are: bank die 139.536 x 93.420 um (13,035.5 um2), core 138.456 x 92.340 um (12,785.0 um2); walker die 66.420 x 66.420 um (4,411.6 um2), core 65.340 x 65.340 um (4,269.3 um2); top die 534.600 x 267.300 um (142,898.6 um2), core 530.280 x 262.980 um (139,453.0 um2).
 
 ## Open items
 
-- **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it. It meets both by +5.7 and +17.4 ps (flat timing of the layout of commit a96fc8b, record of the walker's launch ports, run 10; `make check-flat` in `make signoff` at commit 2615102 reads +5.5 ps of setup there, the worst of the flat functional paths at SS); one clock pad more or less on the walker's pin moves its setup by about 14 ps (design review row 61).
-- **Response wires over the banks:** the six slowest get a repeater in the middle channel by a threshold on the flow's extraction (180 ps), which sign-off reads up to 1.73 times higher; the slowest wire left without one reads 179.8 ps in the flow (repair stage of `make signoff` at commit 2615102) and 276.2 ps on the sign-off command's extraction of the same layout (a scratch timing of the receivers on the partial sign-off run 12c, whose top is bit for bit that of commit 2615102; record of the post-route hold residue); the ratio of up to 1.73 was measured on the layout of commit a96fc8b (design review row 60); the limit of 320 ps is met, the top's worst slew being 282.5 ps in the whole run. A threshold of 165 ps (17 repeaters) took the slowest only to 267.4 ps, since the wires that sign-off reads slowest lie under 165 ps in the flow (record of the post-route hold residue, run 12d); deciding on sign-off's extraction stays open.
-- **Sign-off tool:** nothing found wrong with the command; signoff/pending holds no row.
+- **Power target of release 1.2 (missed, signoff/pending):** power at TT in the workload window with the banks' SRAMs taken out is 72.0 mW (the top's whole run, 178.76 mW, less 4 x 26.7 mW, estimate), 1.7% under release 1.1's 73.2 mW against a target of 65.9 mW. The registers that draw it load every cycle (the banks' data and correct pipelines, which have no enable) or in most cycles of the workload (the top's response stages and preload registers). Three attempts missed: the hold padding cut (0.3 mW in all), power recovery on the bank's spare setup slack (0.13 mW a bank), and clock gates made by synthesis in the walker and the top (2.3 mW), which were taken out because they broke the walker's launch window at the top and the top's clock balance (design review rows 68 to 76). Gating the pipelines on their valid bits would be an RTL change, which this work did not make.
+- **The walker's launch grant ready input** has a window of about 23 ps between flat setup at SS and flat hold at FF, and only flat timing sees it (design review rows 61 and 76). In the run above flat setup at SS reads +8 ps at its worst functional path, and the top's own sign-off passes. Its port keeps the walker's 25 ps of hold margin, and the top leaves it out of the 15 ps of its other ports, because a hold pad in front of its port buffer took setup there to -8.0 ps (run 14 of the power and area recovery).
+- **The flow's extraction against sign-off's:** the router's own extraction places the capacitance of long wires nearer the driver than sign-off's does (Elmore delay 66.8 against 81.3 ps on one response wire), and it has no other engine. The hold margins and the response wires' repeat threshold (170 ps on the flow's extraction, from a measured slew ratio of up to 1.79) are set from the measured difference instead (floorplan document, Hold margins). Sign-off's electrical check passes at every level in the run above.
+- **Scan enable's switch between shift and capture** is not timed to the clock gates' test enables, as before (design review row 70).
+- **Sign-off tool:** nothing found wrong with the command; signoff/pending holds no 'tool:' row.
 
 ## Using the repository
 
@@ -52,12 +54,14 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 |---|---|
 | `make` or `make handoff` | builds every level of both revisions to GDS and copies the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, chain list) into `build/handoff/revision_a/<level>` and `build/handoff/revision_b/<level>` |
 | `make check-handoff` | lists the hand-off tree and fails when any of its files is missing or empty (outside CI) |
-| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (10 minutes 7 seconds from a fresh clone with an empty HOME at commit b0ee0ca, 11 passed; the testbench's mutants set the time) |
+| `make test` | the checks that CI runs, in three lanes side by side, ending with a line `N passed, N failed` (14 minutes 4 seconds from a fresh clone with an empty HOME at commit 03dedcd, 11 passed, beside other runs; the testbench's mutants set the time) |
 | `make eco eco-top` | revision B of the bank by ECO on the routed revision A bank, and the top merged with it |
-| `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks on both revisions and `check-handoff` (1 h 22 min from an empty build folder with `THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` at commit 2615102); `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
+| `make signoff` | rebuilds every level of both revisions and runs the sign-off of each, then the project's own checks on both revisions and `check-handoff` (2 h 21 min from an empty build folder with `THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` at commit 03dedcd); `make` stops before a level's detailed route while its global route leaves any gcell edge short of tracks, unless `ROUTE_WITH_OVERFLOW=1` is given |
 | `signoff run signoff/NAME.toml --release` | the release bars on one configuration, after a whole run with `--record`; the command refuses `--release` and `--record` together |
 | `make checks` | the project's own checks: scan shift of every chain, known outputs after reset, flat timing, clock insertion and skew, floorplan and scan targets |
 | `make checks-revb` | the ECO's equivalence and scan shift, then flat timing, the clock check and known outputs after reset with the revision B banks |
+| `make layout-cells` | the cells that the layout added to each level by kind, and its hold buffers by path class, after the clock tree, the global route and the last stage |
+| `make correlation` | the slack of every endpoint on the flow's placement, global-route and extracted views against the sign-off command's extraction, after the whole runs (the floorplan document's Hold margins) |
 | `make channel-cuts` | the top's global-route wires through the busiest cut of each strip and channel against their tracks (the floorplan document's routing table) |
 | `make model` | the protocol models in Murphi (needs the Debian package `rumur`; outside CI) |
 | `scripts/run_bench.sh` | the twelve testbench runs in Verilator or the simulator |
