@@ -6,11 +6,11 @@ boreray-dpc is the descriptor and resource-constant prefetch cache of a GPU comp
 
 **Status:** Not signed off: one flat hold miss of 0.6 ps. `make signoff`, run once from a clean checkout with `build/` linked to an empty folder at commit 03dedcd on 22 December, rebuilt every level of both revisions from RTL to GDS (revision B by ECO) with the hold margins of release 1.2 and ran the sign-off command whole on the five configurations and the project's checks on both revisions. The sign-off command gave SIGNOFF PASS for the bank, the walker and the top of revision A and for the bank and the top of revision B. Of the project's checks, scan shift through every chain, known control outputs after reset, the clock check, the floorplan and scan targets and the hand-off files passed on revision A, but flat timing missed hold at FF by 0.6 ps at one of the top's fill response inputs in both revisions (signoff/pending), so the design is not signed off. The release runs with `--release` were not run, so release 1.2 is not out; release 1.1 (commit b0ee0ca) stays the released design and is still built by its commit. CI (`.ci/run`) passed from a fresh clone of commit 03dedcd with an empty HOME: 11 passed, 0 failed, in 14 minutes 4 seconds, while the last project checks of `make signoff` ran beside it. The RTL is frozen at commit c2eb692 (tag `rtl-freeze`) and is unchanged. signoff/pending lists two misses: the power target of release 1.2 and the flat hold miss.
 
-**Release 1.2 work (power and area recovery):** the hold repair of every level now pads each class of path to a margin that comes from the measured difference between the flow's view of the wires and the sign-off command's extraction (floorplan document, Hold margins; `make correlation`), pads only the endpoints under it, and uses the kit's delay cells. A bank places 18,421 cells with 926 hold buffers before routing (25,236 and 7,701 in release 1.1), the walker 321 hold buffers (1,572) and the top 361 before routing (2,370). The standard-cell area of four banks, the walker and the top is 21,131.7 um2 (4 x 3,450.9 + 1,963.6 + 5,364.5), 10.6% under release 1.1's 23,637 um2. Power at TT in the workload window, with the banks' SRAMs (26.7 mW a bank, estimate) taken out, is 72.0 mW (the top's 178.76 mW less 4 x 26.7 mW), 1.7% under release 1.1's 73.2 mW: the registers that draw it load every cycle or in most cycles of the workload, clock gates made by synthesis saved 2.3 mW but broke the launch window at the top and were taken out, and the 10% target is missed (record [power_area_recovery.rst](runs/power_area_recovery.rst)).
+**Release 1.2 work (power and area recovery):** the hold repair of every level now pads each class of path to a margin that comes from the measured difference between the flow's view of the wires and the sign-off command's extraction (floorplan document, Hold margins; `make correlation`), pads only the endpoints under it, and uses the kit's delay cells. In `make signoff` at commit 03dedcd (counts by `make layout-cells` on that build), a bank places 18,421 cells with 926 hold buffers before routing (25,236 and 7,701 in release 1.1), the walker 321 hold buffers (1,572) and the top 361 before routing (2,370). The release 1.1 hold-buffer counts come from run 0 of the record of the power and area recovery, a rebuild of commit 0d872f2 whose sign-off figures equal release 1.1's; every other release 1.1 figure comes from `make signoff` at commit 2615102 (record [release_1_1.rst](runs/release_1_1.rst)). The standard-cell area of four banks, the walker and the top is 21,131.7 um2 (4 x 3,450.9 + 1,963.6 + 5,364.5), 10.6% under release 1.1's 23,637 um2. Power at TT in the workload window, with the banks' SRAMs (26.7 mW a bank, estimate) taken out, is 72.0 mW (the top's 178.76 mW in its whole run at 03dedcd, less 4 x 26.7 mW), 1.7% under release 1.1's 73.2 mW: the registers that draw it load every cycle or in most cycles of the workload, clock gates made by synthesis saved 2.3 mW but broke the launch window at the top and were taken out, and the 10% target is missed (record [power_area_recovery.rst](runs/power_area_recovery.rst)).
 
 ## Targets and results
 
-Every figure below comes from that `make signoff` run at commit 03dedcd (its whole `signoff run ... -j 12 --record` of each configuration and its project checks), unless the last column names another run; "flow" means the flow's own report, not the sign-off command. Figures on paths through the SRAMs rest on their typical-only views and are estimates.
+Every figure below comes from that `make signoff` run at commit 03dedcd (its whole `signoff run ... -j 12 --record` of each configuration and its project checks), unless the last column names another run; "flow" means the flow's own report, not the sign-off command. `make layout-cells`, `make check-clock` and `make check-floorplan` were run by hand on that run's build after it, since make had stopped its checks at the flat-timing miss. Figures in parentheses are release 1.1's, from the runs named in the paragraph above. Figures on paths through the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | bank | walker | top | source |
 |---|---|---|---|---|---|
@@ -19,7 +19,7 @@ Every figure below comes from that `make signoff` run at commit 03dedcd (its who
 | flat timing across the levels | 0 ps setup and hold, both modes, SS and FF | | | setup +8 ps at SS and hold -0.6 ps at FF in the functional mode (**missed**, at `fill_rsp_data[347]` to `u_fill_port/entry_data[859]`, signoff/pending), +346 ps and a hold miss of under 0.5 ps in shift; revision B the same within 1 ps | `make check-flat`, `make checks-revb` |
 | hit throughput, two streams | at least 16 dwords a cycle | | | 16.00 | workload run of the top-level testbench in the top's whole run |
 | hit latency | at most 9 cycles | | | 9 | as above |
-| clock insertion and skew | 595 ps to a register, 260 ps inside a partition; 100 ps flat skew | | | latest core register 523.2 ps at SS, latest in a bank 193.8 ps, in the walker 142.1 ps; bank pins 302.0 to 330.2 ps (limit 401), walker pin 354.5 ps (limit 452); flat skew 74.9 ps at SS and 50.0 ps at FF (revision A; revision B's clock check was not run) | `make check-clock` |
+| clock insertion and skew | 595 ps to a register, 260 ps inside a partition; 100 ps flat skew | | | latest core register 523.2 ps at SS, latest in a bank 193.8 ps, in the walker 142.1 ps; bank pins 302.0 to 330.2 ps (limit 401), walker pin 354.5 ps (limit 452); flat skew 74.9 ps at SS and 50.0 ps at FF (revision A; the clock check and the reset check with the revision B banks were not run) | `make check-clock` |
 | port-register skew | 45 ps around the mean | passes | passes | passes | clocks check of the whole runs |
 | outline | top 2:1, bank 3:2 at 52%, walker square at 54%; die area at most 13,040, 4,415 and 142,900 um2 | 139.5 x 93.4 um, 13,035.5 um2 | 66.4 x 66.4 um, 4,411.6 um2 | 534.6 x 267.3 um, 142,898.6 um2 | `make check-floorplan` |
 | scan chains | at most 250 flops, bank 248 | 28 of at most 202 | 12 of at most 189 | 32 of at most 191, 156 in all | chain lists; `make check-scan` |
