@@ -28,7 +28,7 @@ First round
    * - 3
      - high
      - With fills first, three fills to one set landed back to back while the response queue was full, and the third evicted the first before its parked requests replayed. Nothing bounded the refetches.
-     - The victim is never a way whose fill still has parked requests. A fill whose set has both ways held waits in the return buffer and keeps its credit. Replays compare the tags again.
+     - The victim is never a way whose fill still has parked requests. A fill whose set has both ways held waits in the bank's fill input register, and the fills behind it to that bank wait in the return buffer, keeping their credits. Replays compare the tags again.
      - pipeline model (progress); bench run with same-set misses under back-pressure
    * - 4
      - high

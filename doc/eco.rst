@@ -114,13 +114,21 @@ longest scan chain, flops         202                   203
 
 Cells added and moved together stay within the limit of 200. Of the 150 added cells, 79 come from the patch (30 choices, their selects, copied gates and the new register) and the rest are copies of the patch's tie cells and buffers of the setup and hold repair. The 3 removed cells computed the compare error flags of revision A, which the patch replaces. Fill was taken out and put back: 29,168 of the 29,423 fill cells stand as before. Up to release 1.1, with hold padded to 25 ps in the bank, the ECO added 138 cells and left 12.3 ps of hold. The slacks are estimates, because the SRAMs have typical Liberty only.
 
-================================================= ============ ============
-testbench figure                                  revision A   revision B
-================================================= ============ ============
-``first_replay_latency_cycles``                   14           11
-``hit_latency_cycles``                            8            8
-``hit_dwords_per_cycle``                          16.00        16.00
-================================================= ============ ============
+.. list-table::
+   :header-rows: 1
+
+   * - testbench figure
+     - revision A
+     - revision B
+   * - ``first_replay_latency_cycles``, the first cycle in which a lone miss's preload is valid, counting the cycle in which ``fill_rsp_valid`` is sampled high as 0
+     - 15
+     - 12
+   * - ``hit_latency_cycles``
+     - 8
+     - 8
+   * - ``hit_dwords_per_cycle``
+     - 16.00
+     - 16.00
 
 The replay run of the testbench used to time the first answer after a fill while four loads of the line were parked. In revision A the second of those replays then answers in the same cycle in which the held lookup of revision B does, so the figure could not tell the revisions apart. The patch therefore times a lone miss, whose replay is the one that meets the fill write, and keeps the four-load trials as a check. ``eco-bench-reference`` runs that replay run on the revision A RTL, which gives the revision A figure above.
 

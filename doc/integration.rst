@@ -121,10 +121,10 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
      - revision A
      - revision B
      - source
-   * - first replay after the fill of a lone miss
-     - 14 cycles
-     - 11 cycles
-     - ``make eco-bench-reference`` and ``make eco-bench``, ECO record at commit bd72d25
+   * - first cycle in which a lone miss's preload is valid, counting the cycle in which ``fill_rsp_valid`` is sampled high as 0 (as the interface document counts in its section Launch request and grant)
+     - 15 cycles
+     - 12 cycles
+     - the replay run of the revision B testbench on each revision's RTL at commit 178f97e, as ``make eco-bench-reference`` and ``make eco-bench`` run it
    * - hit throughput, two streams, and hit latency
      - 16.00 dwords a cycle, 9 cycles
      - 16.00 dwords a cycle, 9 cycles
@@ -219,4 +219,4 @@ State of this delivery
 
 Every level is signed off in both revisions in the whole runs named above. The hand-off of the release 1.2 candidate was built by ``make signoff`` at commit 03dedcd (its ``make handoff`` step) from the layouts that those runs judged. The MD5 sums of the top's, the bank's and the walker's DEF begin with 24757f14, 93966e86 and 4c2e50ed. The revision B bank was rebuilt by its ECO in the same run, which added 150 cells and moved none. ``make check-handoff`` passed on the tree. The sign-off command was not run on the hand-off files themselves. Release 1.1's hand-off was built at commit 53bee3b; its run record gives its sums.
 
-Flat timing across the levels still misses setup in both revisions on the walker's ``launch_req_ready`` output, as the table above gives. The project overview lists this and the other open items in its section Open items, and they bind any use of these views.
+Flat timing across the levels meets setup in both revisions (+8 ps in revision A, +9 ps in revision B) and misses hold at FF at the input ``fill_rsp_data[347]``, by 0.6 ps in revision A and by under 0.5 ps in revision B, as the table above gives. The project overview lists this and the other open items in its section Open items, and they bind any use of these views.

@@ -22,11 +22,11 @@ ctrl_clk_out    out the control clock (``clk`` divided by two), forwarded to the
 
 The control clock is ``clk`` with every second pulse removed: its period is two core cycles, it is high for half a core cycle, and its rising edge coincides with every second rising edge of ``clk``. While both resets are asserted it passes every pulse of ``clk``, so the AXI master must be held in reset whenever both are. The AXI4-Lite master must be clocked by ``ctrl_clk_out``, and all ``axi_*`` signals are sampled and driven on its rising edge.
 
-Each reset is held for at least four cycles of its clock. From the fourth rising edge of ``clk`` after ``core_rst_n`` falls until up to eight core cycles after it rises, every ready output of the core ports is low, every valid output is low and ``fill_rsp_credit`` is low. The core reset clears every valid bit, MSHR, queue, wave slot, counter and ``ERR_ADDR``. The L2 shares the core reset, and both sides leave it holding two fill credits. From the fourth rising edge of ``ctrl_clk_out`` after ``ctrl_rst_n`` falls until up to eight control cycles after it rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are low. The control reset clears the control registers and any transfer in progress on AXI. ``ctrl_clk_out`` keeps toggling through either reset alone.
+Each reset is held for at least four cycles of its clock. From the fourth rising edge of ``clk`` after ``core_rst_n`` falls until up to eight core cycles after it rises, every ready output of the core ports is low, every valid output is low and ``fill_rsp_credit`` is low. The core reset clears every valid bit, MSHR, queue, wave slot, counter, ``ERR_ADDR`` and ``ERR_INJECT``, BANK included. The L2 shares the core reset, and both sides leave it holding two fill credits. From the fourth rising edge of ``ctrl_clk_out`` after ``ctrl_rst_n`` falls until up to eight control cycles after it rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are low. The control reset ends any transfer in progress on AXI and changes no register value. ``ERR_INJECT`` (BANK included), the counters and ``ERR_ADDR`` are core state. ``ctrl_clk_out`` keeps toggling through either reset alone.
 
 A reset of one domain alone leaves the other domain running:
 
-- A core reset alone stops all core traffic. Transfers in flight are lost, including lookups whose response has not been accepted and fills in flight. ``CTRL`` keeps its value, armed error injections are cancelled, counters read 0 after it, and ``STATUS.CORE_RESET`` reads 1 while the core domain is in reset. An invalidate written during a core reset is dropped.
+- A core reset alone stops all core traffic. Transfers in flight are lost, including lookups whose response has not been accepted and fills in flight. ``CTRL`` keeps its value, ``ERR_INJECT`` and the counters read 0 after it, and ``STATUS.CORE_RESET`` reads 1 while the core domain is in reset. An invalidate or a write of ``ERR_INJECT`` made during a core reset is dropped.
 - A control reset alone leaves core traffic untouched. Error injections that were armed and not yet used stay armed. An invalidate already started completes.
 
 Links
@@ -87,7 +87,7 @@ launch_grant_wave  out [7:0] wave tag
 launch_grant_err   out a table read or a preload of the wave returned an error
 ================== === =======================================================
 
-A bind table holds ``count`` entries of 64 bits at ``{table, 6'b0} + 8 * i``, read in the wave's address space. A count above 16 is taken as 16. SGPR numbers wrap modulo 128. The block reads only the halves of the table that hold entries, with one lookup each.
+A bind table holds ``count`` entries of 64 bits at ``{table, 6'b0} + 8 * i``, read in the wave's address space. A count above 16 is taken as 16. SGPR numbers wrap modulo 128, and table and descriptor addresses wrap modulo 2\ :sup:`48`. The block reads only the halves of the table that hold entries, with one lookup each.
 
 ========== =========================================
 entry bits field
@@ -100,11 +100,11 @@ entry bits field
 
 Entry ``i`` asks for the dwords at descriptor address ``a`` to ``a + n - 1`` (dword addresses) to be written to SGPRs ``s`` to ``s + n - 1``. The dwords may cross a half-line and a line boundary. For every half-line that an entry touches, the block sends one launch preload on preload port ``wave[0]`` (``launch_req_wave`` bit 0). Its lanes 0 up to the number of the entry's dwords in that half carry those dwords in address order, its mask has exactly those low bits set, its SGPR is the SGPR of lane 0 and its wave is the wave tag. Only ``err`` tells whether the data is good.
 
-The launch preloads of one wave come in no fixed order, and those of different waves can interleave on a port with each other and with scalar-load responses. After the last launch preload of a wave has been accepted, the wave's grant is offered. ``launch_grant_err`` is 1 when any launch preload of the wave had ``err`` set, or when a table read of the wave failed. The entries of a failed table read (the four entries of that half of the table) give no preloads. A wave with no entries, or whose entries all failed, is granted with no preload.
+The launch preloads of one wave come in no fixed order, and those of different waves can interleave on a port with each other and with scalar-load responses. After the last launch preload of a wave has been accepted, the wave's grant is offered. ``launch_grant_err`` is 1 when any launch preload of the wave had ``err`` set, or when a table read of the wave failed. The entries of a failed table read (the four entries of that half of the table) give no fetches and no preloads. A wave with no entries, or whose entries all failed, is granted with no preload.
 
 Grants come in the release order given below. Each grant answers exactly one launched wave, and carries its tag and its error bit, so a testbench matches grants with launches by tag. A wave is granted only after its table has been read, every line that its entries touch has been in the cache, and its launch preloads have all been accepted. The block holds at most 32 waves between the launch request handshake and the grant handshake, and at most 128 preload entries. A wave's slot and entries are freed at its grant handshake. ``launch_req_ready`` depends on the block's state only, never on the request. The block may hold an accepted request inside until a slot and ``2 * count`` entries are free. Wave tags need not be unique: two waves in flight may have the same tag.
 
-A wave is ready once its table has been read and every line that its entries touch has been in the cache. Ready waves are released one a cycle, oldest first, and released waves start their launch preloads and are granted in release order. A wave that became ready in an earlier cycle is older than one that became ready later, and of two waves that became ready in the same cycle the one launched first is older. The release follows the completion of the wave's last line without delay. While no other lookup, fill or launch is in flight and the preload ports are ready, the first launch preload of a wave that waited for a fill is offered exactly 22 cycles after the fill return that brought its last line, counting the cycle in which ``fill_rsp_valid`` is sampled high as 0. This holds for every wave slot, and also when the wave's last fetch was held back by a full bank while its table was read.
+A wave is ready once its table has been read and every line that its entries touch has been in the cache. Ready waves are released one a cycle, oldest first, and released waves start their launch preloads and are granted in release order. A wave's launch preloads start only after every launch preload of the previous wave on the same preload port has been accepted. While a grant waits for ``launch_grant_ready``, later waves' launch preloads may go on or wait. A wave that became ready in an earlier cycle is older than one that became ready later, and of two waves that became ready in the same cycle the one launched first is older. The release follows the completion of the wave's last line without delay. While no other lookup, fill or launch is in flight, the preload ports are ready and none of the wave's lines has been evicted since it was fetched, the first launch preload of a wave that waited for a fill is offered exactly 22 cycles after the fill return that brought its last line, counting the cycle in which ``fill_rsp_valid`` is sampled high as 0. This holds for every wave slot, and also when the wave's last fetch was held back by a full bank while its table was read.
 
 Fill request and return
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +133,7 @@ A return with ``fill_rsp_err`` set installs the line as poisoned. Every read of 
 Control registers
 -----------------
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It accepts one write and one read at a time. A write takes its address and data in either order, applies ``axi_wstrb`` byte by byte, and then answers on the B channel. Reads and writes are independent. An address that is not in the map answers SLVERR (2) and has no effect, and all others answer OKAY (0).
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It accepts one write and one read at a time. A write takes its address and data in either order, applies ``axi_wstrb`` byte by byte, and then answers on the B channel. Reads and writes are independent. Address bits [1:0] are ignored. An address that is not in the map answers SLVERR (2) and has no effect, and all others answer OKAY (0).
 
 ====== =================== ====== =====================================================================
 offset name                access fields
@@ -157,12 +157,12 @@ offset name                access fields
 0x02C  ERR_ADDR_HI         RO     [15:0] line address [47:32] of the last counted error
 ====== =================== ====== =====================================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset and by ``CTRL.CLEAR_COUNTERS``, which wins over an increment in the same cycle. Every lookup counts once in ``HIT_COUNT`` or ``MISS_COUNT``, at its first tag read. A lookup is a scalar load, a table read, a fetch or a launch preload. Replays are not counted, and a lookup that hits but must be replayed because its line's data is being written counts as a hit. ``ERR_ADDR`` holds the line address of the lookup that counted the last corrected, uncorrectable or poison read, or found the last tag error, and reads 0 after the core reset. When several are counted in one cycle it takes the lowest bank's, and within a bank the one of the later pipeline stage. A read of a register and a write of it in the same cycle see the register as before the write.
+Counters are 32 bits, wrap, and are cleared by the core reset and by ``CTRL.CLEAR_COUNTERS``, which wins over an increment in the same cycle. The clear takes effect by the write's B handshake, so a counter read issued after that handshake reads the cleared value. Every lookup counts once in ``HIT_COUNT`` or ``MISS_COUNT``, at its first tag read. A lookup is a scalar load, a table read, a fetch or a launch preload. Replays are not counted, and a lookup that hits but must be replayed because its line's data is being written counts as a hit. ``ERR_ADDR`` holds the line address of the lookup that counted the last corrected, uncorrectable or poison read, or found the last tag error, and reads 0 after the core reset. When several are counted in one cycle it takes the lowest bank's, and within a bank the one of the later pipeline stage. A read of a register and a write of it in the same cycle see the register as before the write.
 
 Invalidate-all
 ~~~~~~~~~~~~~~
 
-Writing ``CTRL.INVALIDATE`` sets ``STATUS.BUSY``, and the write's B response is sent only once it is set, so a STATUS read issued after the B handshake sees the invalidate. Each bank then accepts no new lookup, finishes the lookups it holds, waits until every MSHR has retired and its fill write buffer is empty, and clears its valid bits. ``STATUS.BUSY`` falls when every bank has done so. Ports may hold ready low meanwhile. A lookup accepted after ``STATUS.BUSY`` has been read as 0 returns data from a fill requested after the invalidate was written. A lookup accepted before may return the old data or the new. A second invalidate written while busy is merged with the first.
+Writing ``CTRL.INVALIDATE`` sets ``STATUS.BUSY``, and the write's B response is sent only once it is set, so a STATUS read issued after the B handshake sees the invalidate. Each bank then accepts no new lookup, finishes the lookups it holds, waits until every MSHR has retired and its fill write buffer is empty, and clears its valid bits. ``STATUS.BUSY`` falls when every bank has done so. Ports may hold ready low meanwhile. A lookup accepted after ``STATUS.BUSY`` has been read as 0 returns data from a fill requested after the last invalidate written. A lookup accepted before may return the old data or the new. An invalidate written while busy is merged with the one in progress.
 
 Error injection
 ~~~~~~~~~~~~~~~

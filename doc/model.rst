@@ -101,7 +101,11 @@ The model leaves out the other three banks, whose requests only share the
 request register and the fill bus, the pipeline timing (a lookup reads tags and
 data in one step), SRAM errors, the walker and the launch gate, and the lanes'
 arbitration. The fill data of one fill is written before the next fill's tag in
-this model. The pipeline model checks their overlap.
+this model. The pipeline model checks their overlap. The model also leaves out
+a second invalidate-all written while the status reads busy, and the bank's
+fill input register. A fill whose set has both ways held therefore waits at the
+head of the return buffer and keeps its credit, where the block returns that
+credit as the fill enters the bank.
 
 Bank pipeline model
 -------------------
@@ -196,7 +200,9 @@ because back-pressure there only stops new lookups, which the model already
 offers at will. It also leaves out the lanes' round-robin (one input register
 stands for all three), the fill request path (the L2 may return any time after
 the allocation), invalidate-all, resets, L2 error bits and data errors, which
-the fill link model or the testbench covers, and the fourth MSHR.
+the fill link model or the testbench covers, and the fourth MSHR. Like the fill
+link model, it has no fill input register in the bank, so a fill whose set has
+both ways held waits at the head of the return buffer.
 
 Decisions for the specification
 -------------------------------
@@ -220,8 +226,9 @@ The models needed the following rules, which the specification must state.
    is free and no MSHR holds its line.
 #. A way is held from the acceptance of its fill until its MSHR retires. The
    victim is an invalid way if one is free, else the LRU way, never a held way.
-   A fill whose set has both ways held waits at the head of the return buffer,
-   keeping its credit.
+   A fill whose set has both ways held waits in the bank's fill input register,
+   having returned its credit as it entered the bank. The fills behind it to
+   that bank wait in the return buffer, keeping their credits.
 #. The fill bus hands each bank its fills oldest first. A waiting fill can
    delay later fills for the same bank, never for long, because the held ways
    are released by replays that do not need the bus.
@@ -245,8 +252,8 @@ The models needed the following rules, which the specification must state.
 #. Invalidate-all stops new lookups from its start until the valid bits are
    cleared. Lookups already accepted go on and may allocate MSHRs, which it
    waits for too. Only a lookup accepted after the status reads idle is sure
-   not to see a line filled before. Software writes invalidate-all only while
-   the status reads idle.
+   not to see a line filled before the last invalidate-all written. One written
+   while the status reads busy is merged with the one in progress.
 #. An invalidate-all written while the core is in reset is dropped, as the
    interface says. The model lets it start when the core leaves reset, which
    gives the same contents, because the reset has already cleared the valid
