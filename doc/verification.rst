@@ -96,6 +96,8 @@ Checks
      - Links
    * - ready, valid and credit low in reset, sampled from the fifth edge after the reset falls (they fall at the fourth)
      - Clocks and resets
+   * - no scalar load or launch request handshaken from the fourth edge after ``core_rst_n`` falls until it rises, whatever ``+reset_grace`` is
+     - Clocks and resets
    * - no unknown control output after reset
      - Clocks and resets
    * - ``ctrl_clk_out`` is ``clk`` divided by two, also through either reset alone
@@ -174,6 +176,10 @@ The review items are the rows of the design review.
      - the scenarios of ``tests/cases/model_scenarios.rst``
      - as each scenario states
      - 
+   * - reset_edge
+     - four core resets of 8 cycles on a quiet core, with a load on each scalar-load port and a launch raised in the cycle that ends at edge 1, 2, 3 and 4 of the reset in turn. The drivers keep a request taken in reset and offer it again.
+     - each request reaches its port at the planned edge, none is taken from edge 4 on, and each is answered once after the reset
+     - 23
 
 Walker cases
 ~~~~~~~~~~~~

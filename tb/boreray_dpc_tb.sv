@@ -148,6 +148,11 @@ module boreray_dpc_tb;
   bit          preload_offered [2];
   int          vmid_choices [4];
 
+  // Requests in the current core reset, by port: the first edge offered and the edges taken, bit n for edge n
+  string       request_names [3] = '{"sload0", "sload1", "launch_req"};
+  longint      reset_offer_edge [3];
+  logic [31:0] reset_taken_edges [3];
+
   // Launch timing at the ports, by wave tag
   longint      first_preload_cycle [256];
   longint      grant_offer_cycle [256];
@@ -331,6 +336,10 @@ module boreray_dpc_tb;
     preload_start_cycle[1] = 0;
     preload_offered[0] = 0;
     preload_offered[1] = 0;
+    for (int port = 0; port < 3; port++) begin
+      reset_offer_edge[port] = 0;
+      reset_taken_edges[port] = '0;
+    end
   end
 
   // Count core cycles
@@ -340,7 +349,13 @@ module boreray_dpc_tb;
   end
 
   // Time each reset edge
-  always @(negedge core_rst_n) core_reset_fall = cycle;
+  always @(negedge core_rst_n) begin
+    core_reset_fall = cycle;
+    for (int port = 0; port < 3; port++) begin
+      reset_offer_edge[port] = 0;
+      reset_taken_edges[port] = '0;
+    end
+  end
 
   // Judge core outputs in reset from the fifth rising edge after the reset falls, since they fall at the fourth.
   // At power-up the start state is random, so nothing is judged until both resets have been held for eight cycles.
@@ -358,6 +373,29 @@ module boreray_dpc_tb;
       end else if ($isunknown({sload0_ready, sload1_ready, launch_req_ready, preload0_valid, preload1_valid,
                                launch_grant_valid, fill_req_valid, fill_rsp_credit})) begin
         fail("core-domain control output unknown after reset");
+      end
+    end
+  end
+
+  // Check that no request is taken while the core is in reset. The reset falls at a falling edge and rising-edge
+  // processes read cycle before it counts on, so edge n after the fall reads cycle - core_reset_fall = n - 1, and
+  // edge 4, the first at which the core registers are cleared, reads 3. core_judged is left out, so that
+  // +reset_grace cannot hide edge 4.
+  always @(posedge clk) begin
+    logic [2:0] offered;
+    logic [2:0] taken;
+    longint     edge_number;
+    offered = {launch_req_valid === 1'b1, sload1_valid === 1'b1, sload0_valid === 1'b1};
+    taken = offered & {launch_req_ready === 1'b1, sload1_ready === 1'b1, sload0_ready === 1'b1};
+    edge_number = cycle - core_reset_fall + 1;
+    if (core_rst_n === 1'b0) begin
+      for (int port = 0; port < 3; port++) begin
+        if (offered[port] && reset_offer_edge[port] == 0) reset_offer_edge[port] = edge_number;
+        if (taken[port] && edge_number < 32) reset_taken_edges[port][edge_number] = 1'b1;
+        if (taken[port] && edge_number >= 4) begin
+          fail($sformatf("%s handshaken at edge %0d after core_rst_n fell, with the core in reset",
+                         request_names[port], edge_number));
+        end
       end
     end
   end
@@ -2067,6 +2105,58 @@ module boreray_dpc_tb;
     ctrl_reset_cases();
   endtask
 
+  // Requests raised in each of the first four cycles of a core reset, one reset for each
+  task automatic run_reset_edge();
+    string  edges;
+    longint answered;
+    longint granted;
+
+    preload_ready_percent[0] = 100;
+    preload_ready_percent[1] = 100;
+    grant_ready_percent = 100;
+    u_l2.min_delay = 2;
+    u_l2.max_delay = 20;
+    for (int offer = 1; offer <= 4; offer++) begin
+      note($sformatf("requests raised in the cycle ending at edge %0d of a core reset", offer));
+      answered = u_ref.loads_answered;
+      granted = u_ref.grants;
+
+      // Queue the requests a cycle early, because a driver raises valid at the falling edge after it takes one
+      fork
+        core_reset(8);
+        begin
+          cycles(offer - 1);
+          load(0, any_half(POOL_HOT), any_vmid());
+          load(1, any_half(POOL_HOT), any_vmid());
+          launch(any_vmid(), new_table(POOL_HOT, 4'h0, 0), 5'd4);
+        end
+      join
+
+      // Report the edges that took each request
+      for (int port = 0; port < 3; port++) begin
+        if (reset_offer_edge[port] != offer) begin
+          fail($sformatf("reset edge: %s first offered at edge %0d, expected %0d", request_names[port],
+                         reset_offer_edge[port], offer));
+        end
+        edges = "";
+        for (int number = 1; number < 32; number++) begin
+          if (reset_taken_edges[port][number]) edges = {edges, $sformatf(" %0d", number)};
+        end
+        if (edges == "") edges = " none";
+        note($sformatf("%s offered from edge %0d, taken in reset at edges%s", request_names[port],
+                       reset_offer_edge[port], edges));
+      end
+
+      // Answer each request once, after the reset
+      drain("requests kept through the reset");
+      if (u_ref.loads_answered - answered != 2 || u_ref.grants - granted != 1) begin
+        fail($sformatf("reset edge: %0d loads and %0d launches answered after the reset, expected 2 and 1",
+                       u_ref.loads_answered - answered, u_ref.grants - granted));
+      end
+    end
+    check_counters("reset edge");
+  endtask
+
   // A miss followed by loads of its line, so that the first replay meets the fill's data write
   task automatic run_replay();
     logic [47:6] line;
@@ -2440,7 +2530,7 @@ module boreray_dpc_tb;
     // Keep the fork inside the if: at the top of the block, the split of long functions parted the join
     // from its fork and the build failed.
     if (test inside {"workload", "random", "same_set", "launch", "mixed", "errors", "invalidate", "misses", "resets",
-                     "scenarios", "replay", "registers"}) begin
+                     "scenarios", "replay", "registers", "reset_edge"}) begin
       fork
         if (test == "workload") run_workload();
         if (test == "random") run_random();
@@ -2454,6 +2544,7 @@ module boreray_dpc_tb;
         if (test == "scenarios") run_scenarios();
         if (test == "replay") run_replay();
         if (test == "registers") run_registers();
+        if (test == "reset_edge") run_reset_edge();
       join
     end else begin
       fail($sformatf("unknown test %s", test));

@@ -70,6 +70,9 @@ module dpc_launch_driver
     pause = chance(STREAM, gap_percent);
     take_back = chance(STREAM, withdraw_percent);
     cycle <= cycle + 1;
+
+    // Keep offering a launch that the block takes in a core reset. The reset loses it, and it is answered once it
+    // is taken again after the reset.
     if (valid && ready && core_rst_n) begin
       accepted++;
       next_valid = 1'b0;

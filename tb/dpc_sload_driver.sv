@@ -84,6 +84,9 @@ module dpc_sload_driver
     pause = chance(STREAM, gap_percent);
     take_back = chance(STREAM, withdraw_percent);
     cycle <= cycle + 1;
+
+    // Keep offering a load that the block takes in a core reset. The reset loses it, and it is answered once it
+    // is taken again after the reset.
     if (valid && ready && core_rst_n) begin
       accepted++;
       last_accept_cycle = cycle;
