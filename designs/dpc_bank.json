@@ -56,7 +56,8 @@
       "+test=resets +seed=8",
       "+test=replay +seed=9",
       "+test=registers +seed=10",
-      "+test=scenarios +seed=11"
+      "+test=scenarios +seed=11",
+      "+test=reset_edge +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -141,8 +141,8 @@ Second round
    * - 23
      - medium
      - A synchronously reset ready register stays high for the edges after the reset falls, so the interface's promise of no transfer during reset could not hold.
-     - The interface counts the reset window from the third clock edge after the reset falls.
-     - bench run test=resets
+     - The reset register of the logic behind each core port gates its ready, so the ready is low when the fourth edge after the reset falls samples it, the first edge at which that logic is in reset.
+     - bench run test=reset_edge
    * - 24
      - medium
      - A STATUS read issued in the cycle of the invalidate's write response could still read not busy.

@@ -22,7 +22,7 @@ ctrl_clk_out    out the control clock (``clk`` divided by two), forwarded to the
 
 The control clock is ``clk`` with every second pulse removed: its period is two core cycles, it is high for half a core cycle, and its rising edge coincides with every second rising edge of ``clk``. While both resets are asserted it passes every pulse of ``clk``, so the AXI master must be held in reset whenever both are. The AXI4-Lite master must be clocked by ``ctrl_clk_out``, and all ``axi_*`` signals are sampled and driven on its rising edge.
 
-Each reset is held for at least four cycles of its clock. From the fourth rising edge of ``clk`` after ``core_rst_n`` falls until up to eight core cycles after it rises, every ready output of the core ports is low, every valid output is low and ``fill_rsp_credit`` is low. The core reset clears every valid bit, MSHR, queue, wave slot, counter, ``ERR_ADDR`` and ``ERR_INJECT``, BANK included. The L2 shares the core reset, and both sides leave it holding two fill credits. From the fourth rising edge of ``ctrl_clk_out`` after ``ctrl_rst_n`` falls until up to eight control cycles after it rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are low. The control reset ends any transfer in progress on AXI and changes no register value. ``ERR_INJECT`` (BANK included), the counters and ``ERR_ADDR`` are core state. ``ctrl_clk_out`` keeps toggling through either reset alone.
+Each reset is held for at least four cycles of its clock. The core logic is in reset from the fourth rising edge of ``clk`` after ``core_rst_n`` falls. Every ready output of the core ports is low when that edge samples it, so no request is accepted from that edge on. Every valid output and ``fill_rsp_credit`` fall at that edge. All of them stay low until up to eight core cycles after ``core_rst_n`` rises. The core reset clears every valid bit, MSHR, queue, wave slot, counter, ``ERR_ADDR`` and ``ERR_INJECT``, BANK included. The L2 shares the core reset, and both sides leave it holding two fill credits. From the fourth rising edge of ``ctrl_clk_out`` after ``ctrl_rst_n`` falls until up to eight control cycles after it rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are low. The control reset ends any transfer in progress on AXI and changes no register value. ``ERR_INJECT`` (BANK included), the counters and ``ERR_ADDR`` are core state. ``ctrl_clk_out`` keeps toggling through either reset alone.
 
 A reset of one domain alone leaves the other domain running:
 

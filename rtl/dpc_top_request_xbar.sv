@@ -67,11 +67,20 @@ module dpc_top_request_xbar
 
   // West-edge input registers: an output register and a skid entry each, so that every lane leaves
   // its register without a read multiplexer on the long route to the banks
+  logic sload0_register_ready;
+  logic sload1_register_ready;
+
+  // A ready flop is cleared by the same reset edge as the logic behind it, one edge after that reset is
+  // asserted. The reset register gates each scalar load ready, so that no load is accepted at the first
+  // edge at which the registers behind the port are in reset
+  assign sload0_ready = sload0_register_ready & rst_n;
+  assign sload1_ready = sload1_register_ready & rst_n;
+
   dpc_top_skid #(.WIDTH(SLOAD_W)) u_sload0_register (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (sload0_valid),
-    .in_ready  (sload0_ready),
+    .in_ready  (sload0_register_ready),
     .in_data   (sload0_in),
     .out_valid (held_valid[LANE_SLOAD0]),
     .out_ready (held_ready[LANE_SLOAD0]),
@@ -82,7 +91,7 @@ module dpc_top_request_xbar
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (sload1_valid),
-    .in_ready  (sload1_ready),
+    .in_ready  (sload1_register_ready),
     .in_data   (sload1_in),
     .out_valid (held_valid[LANE_SLOAD1]),
     .out_ready (held_ready[LANE_SLOAD1]),

@@ -178,7 +178,8 @@ module dpc_walker
               && slot_available
               && !launch_full
               && map_free_count >= {2'b00, held_count, 1'b0};
-  assign launch_req_ready = running && (held ? admit && slot_spare : slot_available);
+  // The reset gates ready too, since running falls one edge after the reset that clears the slots
+  assign launch_req_ready = running && rst_n && (held ? admit && slot_spare : slot_available);
   assign accept = launch_req_valid && launch_req_ready;
 
   always_ff @(posedge clk) begin
