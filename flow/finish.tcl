@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 set cells [tcl::mathop::+ {*}[dict values $counts]]
 set slvt_share [expr {100.0 * [dict get $counts SL] / max(1, $cells)}]
 puts "finish: $cells cells, RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL] ([format %.1f $slvt_share]%)"
-if {$slvt_share > 32.0} { puts "finish: FAIL SLVT share over 32%" }
+if {$slvt_share > 32.0} {
+  error "finish: SLVT share [format %.1f $slvt_share]% over 32%"
+}
 
 # Static drop from the level's supply pins, with every memory and partition at its own power
 foreach inst [$block getInsts] {

@@ -21,10 +21,14 @@ FINAL_NETLISTS := $(BUILD)/dpc_bank/final.v $(BUILD)/dpc_walker/final.v $(BUILD)
 
 .PHONY: checks check-scan check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc check-reset check-reset-netlist \
   check-flat check-clock check-floorplan check-floorplan-dpc_bank check-floorplan-dpc_walker check-floorplan-boreray_dpc \
-  check-equiv check-cases check-handoff checks-revb channel-cuts layout-cells correlation
+  check-equiv check-cases check-handoff checks-revb channel-cuts layout-cells correlation check-vt
 
 # Every check of a whole build, after the sign-off runs of all levels
-checks: check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
+checks: check-vt check-scan check-reset check-reset-netlist check-flat check-clock check-floorplan
+
+# SLVT share of the standard cells in every level's final layout
+check-vt:
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.def)
 
 # Scan shift through every chain of a final netlist
 check-scan: check-scan-dpc_bank check-scan-dpc_walker check-scan-boreray_dpc
@@ -50,6 +54,7 @@ check-clock:
 REVB_CHECKS  := $(CHECK_DIR)/revision_b
 REVB_SIGNOFF := $(REVB_CHECKS)/signoff
 checks-revb: eco-check
+	python3 scripts/vt_share.py dpc_bank_revb $(BUILD)/eco/dpc_bank/final.def
 	@rm -rf $(REVB_SIGNOFF) && mkdir -p $(REVB_SIGNOFF)
 	@ln -s $(abspath $(BUILD)/signoff/dpc_bank-revb) $(REVB_SIGNOFF)/dpc_bank
 	@ln -s $(abspath $(BUILD)/signoff/dpc_walker) $(REVB_SIGNOFF)/dpc_walker
@@ -155,4 +160,6 @@ check-cases:
 	  ENDPOINT_SPEF_DIR=$(CASE_DIR) ENDPOINT_OUT=$(CASE_DIR)/endpoints.tsv $(PNR) scripts/endpoint_slack.tcl
 	@echo "== correlation with a view that lacks sign-off's endpoints"
 	! python3 scripts/correlation.py $(CASES)/correlation/signoff.tsv $(CASES)/correlation/short_view.tsv
+	@echo "== SLVT share of a layout with half its cells SLVT"
+	! python3 scripts/vt_share.py slvt_heavy $(CASES)/vt_share/slvt_heavy.def
 	@echo "check-cases: every check failed on its bad input"
