@@ -117,6 +117,10 @@ set power_recovery 0
 # read -0.9 ps at sign-off (run 12 of the power and area recovery)
 set hold_margin 5
 set port_hold_margin 15
+# Inputs take 6 ps more. Flat timing counts them from the mean clock arrival over all three levels,
+# which fell 4.2 ps earlier than the top's own reference at fill_rsp_data[347], so that hold there
+# read +3.6 ps at the top's sign-off and -0.6 ps flat (make signoff at commit 03dedcd)
+set input_hold_extra 6
 # The control clock's ports, its forwarded clock and the resets keep their own constraints in the
 # repair, and so does launch_grant_ready, whose window has no room for a hold pad: at 15 ps a pad in
 # front of its port buffer took setup at the walker's pin to -8.0 ps

@@ -8,7 +8,7 @@
 # 1,380 hold buffers into it and touched 2,279 nets, whose new routes left 1,079 violations
 set repair_hold_margin 9
 
-# The ports keep the 15 ps of the stages before routing (top settings)
+# The ports keep the margins of the stages before routing (top settings)
 set repair_port_hold_margin 15
 set repair_route_iterations 20
 

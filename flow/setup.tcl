@@ -68,11 +68,13 @@ proc tool_hook {} {
 # register, scan hops, memory pins), port_margin on the paths from and to its ports. Every minimum port
 # delay of the flow constraints is 0, so the ports take the difference as a lower minimum delay for the
 # repair alone, and the constraints are read again after it. The clock, scan enable and test mode
-# ports keep theirs, and so do the ports that the level lists in ports_without_margin. Cells in
-# hold_buffer_cells may pad hold although the level bars them otherwise.
+# ports keep theirs, and so do the ports that the level lists in ports_without_margin. Inputs take
+# input_hold_extra more where the level sets it. Cells in hold_buffer_cells may pad hold although the
+# level bars them otherwise.
 proc repair_hold {margin port_margin} {
   set extra [expr {$port_margin - $margin}]
-  if {$extra != 0} {
+  set input_extra [expr {$extra + ([info exists ::input_hold_extra] ? $::input_hold_extra : 0)}]
+  if {$extra != 0 || $input_extra != 0} {
     set skipped [concat {clk test_mode scan_en} [expr {[info exists ::ports_without_margin] ? $::ports_without_margin : {}}]]
     foreach direction {inputs outputs} {
       set ports [lmap port [all_$direction] {
@@ -82,7 +84,7 @@ proc repair_hold {margin port_margin} {
       }]
       if {![llength $ports]} continue
       if {$direction eq "inputs"} {
-        set_input_delay {*}$::core_arrival -min [expr {-$extra}] $ports
+        set_input_delay {*}$::core_arrival -min [expr {-$input_extra}] $ports
       } else {
         set_output_delay {*}$::core_arrival -min [expr {-$extra}] $ports
       }
@@ -95,7 +97,7 @@ proc repair_hold {margin port_margin} {
   if {[info exists ::hold_buffer_cells] && [llength $::hold_buffer_cells]} {
     set_dont_use $::hold_buffer_cells
   }
-  if {$extra != 0} {
+  if {$extra != 0 || $input_extra != 0} {
     read_constraints
     set_propagated_clock [all_clocks]
   }
