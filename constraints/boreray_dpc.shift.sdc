@@ -6,6 +6,12 @@ create_clock -name scan_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Forwarded scan clock: test mode opens the control clock gate for every pulse, so the control clock
+# output carries scan_clk itself and is a generated clock on its port, as in the functional mode
+create_generated_clock -name ctrl_clk_out -source [get_ports clk] -master_clock scan_clk -divide_by 1 [get_ports ctrl_clk_out]
+set_clock_uncertainty -setup 27 [get_clocks ctrl_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks ctrl_clk_out]
+
 # Shift: scan enable held, and test mode opens the control clock gate for every pulse
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -60,11 +66,6 @@ port_budget $scan_arrival 800 {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi
 # Scan ports at half the shift period
 port_budget $scan_arrival 5000 {scan_in*} {scan_out*}
 
-# The control clock output carries the scan clock in shift, and is timed as data against it. A clock
-# as data changes every half period, so its budgets must share 5 ns: 4.5 ns ahead of the partner's
-# edge and 0.5 ns of hold leave each check half a nanosecond for the tree, derates and uncertainty
-set_output_delay {*}$scan_arrival -max 4500 [get_ports ctrl_clk_out]
-set_output_delay {*}$scan_arrival -min 500 [get_ports ctrl_clk_out]
 
 # The resets are asynchronous and each enters a two-flop synchronizer, so they keep a bound of one
 # core period to its first stage and no hold check

@@ -201,6 +201,10 @@ Clocks, resets and modes
      - shift
      - port ``clk``
      - 10,000 ps
+   * - ``ctrl_clk_out``
+     - shift
+     - forwarded ``scan_clk`` on its output port, through the control clock gate opened by ``test_mode``
+     - 10,000 ps
 
 No clock is asynchronous to another. The control clock is a gated branch of the core clock rather than the output of a divider flop, so both domains see each shared edge in the same simulation step and simulation agrees with silicon on every transfer between them. The divider register drives the gate's enable. Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Derates are 5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only. Hold is met at the fast corner too. The modes are ``func`` and ``shift``. In shift mode ``test_mode`` drives the test enable of the control clock gate, which then passes the undivided clock, so every chain shifts on ``scan_clk``.
 
@@ -240,7 +244,7 @@ Port budgets
      - south
      - ``clk`` at the southwest corner; scan 5 ns in shift
 
-A link's budget holds for its ready and credit signals too. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. In shift, ``ctrl_clk_out`` carries the scan clock and is timed as data against it. Because it changes every half period, its two budgets share the 5 ns between edges: it must be valid 4.5 ns ahead of the partner's edge and hold for 0.5 ns after it.
+A link's budget holds for its ready and credit signals too. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. In shift, ``ctrl_clk_out`` carries the scan clock. It is timed as a forwarded clock, a generated clock on its port with ``scan_clk`` as master, as in func mode, and has no data budget.
 
 Physical plan
 -------------

@@ -25,13 +25,6 @@ modes = ["func"]
 input_ns = [0.0, 0.18]
 output_ns = [0.0, 0.18]
 
-# In the shift mode the forwarded control clock is the scan clock, timed as data. It changes every half
-# period, so the two budgets share the 5 ns between its edges, with half a nanosecond kept for hold
-[[timing.port]]
-name = ["ctrl_clk_out"]
-modes = ["shift"]
-output_ns = [0.5, 4.5]
-
 # Memories inside the partitions, with the project's own models
 [[macro]]
 name = "fakeram_32x46"
