@@ -55,8 +55,7 @@
       "+test=resets +seed=8",
       "+test=replay +seed=9",
       "+test=registers +seed=10",
-      "+test=scenarios +seed=11",
-      "+test=reset_edge +seed=12"
+      "+test=scenarios +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -142,7 +142,7 @@ Second round
      - medium
      - A synchronously reset ready register stays high for the edges after the reset falls, so the interface's promise of no transfer during reset could not hold.
      - The reset register of the logic behind each core port gates its ready, so the ready is low when the fourth edge after the reset falls samples it, the first edge at which that logic is in reset.
-     - bench run test=reset_edge
+     - bench run test=resets, with the cases of test=reset_edge
    * - 24
      - medium
      - A STATUS read issued in the cycle of the invalidate's write response could still read not busy.
@@ -478,3 +478,33 @@ These rows review the power and area recovery of release 1.2: synthesis turning 
      - With gates of synthesis in the walker alone and its ports at 25 ps, the top's sign-off read setup at -8.9 ps from ``launch_grant_ready`` to the walker's pin (run 11), inside the window of row 61. The gates put that input onto clock gate enables, whose checks come earlier in the cycle than a register's.
      - The walker gets no gates of synthesis either. Their 1.8 mW (of the walker's 18.8 mW) stays unrecovered, and the power target is listed as missed.
      - sign-off of the top in make signoff; signoff/pending
+
+Reset readies, the forwarded scan clock and the checks of the final layout
+--------------------------------------------------------------------------
+
+These rows cover the readies at the start of a core reset (row 23 gives its fix) and three settings of the flow and constraints that checked less than they claimed. All four fixes went into one new layout of every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 77
+     - medium
+     - In shift the constraints gave ``ctrl_clk_out`` a minimum output delay of +500 ps, which let the port change up to 0.5 ns before the partner's edge, 1 ns looser than the 0.5 ns of hold that the specification stated. A clock timed as data changes every half period, so no window of that form can hold both checks.
+     - In shift ``ctrl_clk_out`` is a generated clock on its port with ``scan_clk`` as master, as in func mode, and the specification states that check in place of the data window.
+     - sdc and slack checks of the top's sign-off in make signoff
+   * - 78
+     - medium
+     - The SLVT limit was judged only on the placed database, before port buffering, the clock tree and the repairs that follow. The finish stage printed its count and went on.
+     - ``make checks`` and ``make checks-revb`` judge the final DEF of every level in both revisions, and the finish stage stops over 32%.
+     - make check-vt in make signoff; make check-cases
+   * - 79
+     - low
+     - The top's global-route stage asked 12 ps more hold at the preload outputs, but the port margin of the same stage's repair overwrote it, so the setting and its log line claimed a margin that the repair never got.
+     - The setting is removed, and the preload outputs take the port margin of every output.
+     - flat timing and the top's sign-off in make signoff

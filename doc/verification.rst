@@ -161,8 +161,8 @@ The review items are the rows of the design review.
      - BUSY reads 1 after the write, new data once BUSY reads 0, every line misses again, counters
      - 4, 24
    * - resets
-     - core reset in mid-traffic three times, with queued loads offered in the first cycle after it and the L2 answering at once; a quiet core reset with a STATUS read and an invalidate written in it; control reset during a write, during hot loads, during an invalidate and in mid-traffic, with a read in its first cycle
-     - outputs in reset, ``STATUS``, counters and ``ERR_ADDR`` read 0, arm cancelled by a core reset and kept through a control reset, invalidate dropped, core traffic untouched
+     - core reset in mid-traffic three times, with queued loads offered in the first cycle after it and the L2 answering at once; a quiet core reset with a STATUS read and an invalidate written in it; control reset during a write, during hot loads, during an invalidate and in mid-traffic, with a read in its first cycle; then the cases of ``+test=reset_edge``: four core resets of 8 cycles on a quiet core, with a load on each scalar-load port and a launch raised in the cycle that ends at edge 1, 2, 3 and 4 of the reset in turn, which the drivers offer again when taken in reset
+     - outputs in reset, ``STATUS``, counters and ``ERR_ADDR`` read 0, arm cancelled by a core reset and kept through a control reset, invalidate dropped, core traffic untouched; each reset-edge request reaches its port at the planned edge, none is taken from edge 4 on, and each is answered once after the reset
      - 5, 18, 23
    * - replay
      - a miss and three more loads of its line in each bank, then 200 lines loaded four times in a burst
@@ -176,10 +176,6 @@ The review items are the rows of the design review.
      - the scenarios of ``tests/cases/model_scenarios.rst``
      - as each scenario states
      - 
-   * - reset_edge
-     - four core resets of 8 cycles on a quiet core, with a load on each scalar-load port and a launch raised in the cycle that ends at edge 1, 2, 3 and 4 of the reset in turn. The drivers keep a request taken in reset and offer it again.
-     - each request reaches its port at the planned edge, none is taken from edge 4 on, and each is answered once after the reset
-     - 23
 
 Walker cases
 ~~~~~~~~~~~~

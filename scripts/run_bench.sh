@@ -23,7 +23,6 @@ RUNS=(
   "+test=replay +seed=9"
   "+test=registers +seed=10"
   "+test=scenarios +seed=11"
-  "+test=reset_edge +seed=12"
 )
 PERIOD="+period_ns=0.909"
 

@@ -2103,6 +2103,7 @@ module boreray_dpc_tb;
   task automatic run_resets();
     core_reset_cases();
     ctrl_reset_cases();
+    run_reset_edge();
   endtask
 
   // Requests raised in each of the first four cycles of a core reset, one reset for each
