@@ -543,7 +543,8 @@ Level    Registers, scan hops and    Ports                   After routing
 =======  ==========================  ======================  ================
 bank     5 ps                        5 ps                    5 ps, 5 ps
 walker   5 ps                        25 ps                   5 ps, 25 ps
-top      5 ps                        15 ps                   9 ps, 15 ps
+top      5 ps                        15 ps, inputs 21 ps     9 ps, 15 ps,
+                                                             inputs 21 ps
 =======  ==========================  ======================  ================
 
 The walker's ports keep 25 ps, because the top holds the port buffer of
@@ -572,6 +573,12 @@ The control clock's ports, its forwarded clock, the resets and
 ``launch_grant_ready`` keep their own constraints in that repair. At 15 ps the
 repair put a hold pad in front of ``launch_grant_ready``'s port buffer, which
 took setup at the walker's pin to -8.0 ps (run 13).
+
+The top's inputs take 6 ps more than its other ports. Flat timing counts
+them from the mean clock arrival over all three levels, not over the top's
+own registers. At commit 03dedcd that reference lay 4.2 ps earlier than the
+top's own at ``fill_rsp_data[347]``, where the top's sign-off read hold at
++3.6 ps and flat timing at -0.6 ps. The outputs gain by the same difference.
 
 The response wires' repeaters follow the same comparison. Sign-off's slew at
 a response receiver was up to 1.73 times the flow's after routing in release
