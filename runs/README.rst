@@ -151,6 +151,16 @@ signoff_1_2                   dpc_bank rev. sign-off       +32.9    0        +3.
                               B                                                                                         ECO +150 cells
 signoff_1_2                   boreray_dpc   sign-off       +12.8    0        +3.6      0 edges    0        5,364 um2    SIGNOFF PASS, same
                               rev. B
+reset_readies_signoff         dpc_bank      sign-off       +31.5    0        +3.7      0          0        3,451 um2    SIGNOFF PASS, make
+                                                                                                                        signoff, bc927af
+reset_readies_signoff         dpc_walker    sign-off       +24.4    0        +4.0      0          0        1,966 um2    SIGNOFF PASS, same;
+                                                                                                                        ready gated by reset
+reset_readies_signoff         boreray_dpc   sign-off       +3.6     0        +8.6      0 edges    0        5,401 um2    SIGNOFF PASS, same;
+                                                                                                                        flat hold +4 ps
+reset_readies_signoff         dpc_bank rev. sign-off       +32.9    0        +3.3      0          0        3,464 um2    SIGNOFF PASS, same;
+                              B                                                                                         ECO +150 cells
+reset_readies_signoff         boreray_dpc   sign-off       +3.6     0        +8.6      0 edges    0        5,401 um2    SIGNOFF PASS, same
+                              rev. B
 ============================= ============= ============== ======== ======== ========= ========== ======== ============ ======================
 
 Run records
