@@ -95,7 +95,7 @@ Every change of revision B is gated by ``hold``, and ``hold`` equals the data in
 Results
 -------
 
-The last run started from the revision A bank that the flow had routed just before, in ``make signoff`` at commit 03dedcd, whose bank pads hold to 5 ps (release 1.2). The slacks are the flow's own. Its figures:
+The last run started from the revision A bank that the flow had routed just before, in ``make signoff`` from a clean checkout at commit bc927af, whose bank pads hold to 5 ps. The slacks are the flow's own. Its figures:
 
 ================================= ===================== =====================
 figure                            revision A (start)    revision B (ECO)
@@ -124,8 +124,8 @@ Cells added and moved together stay within the limit of 200. Of the 150 added ce
      - 15
      - 12
    * - ``hit_latency_cycles``
-     - 8
-     - 8
+     - 9
+     - 9
    * - ``hit_dwords_per_cycle``
      - 16.00
      - 16.00
@@ -138,18 +138,11 @@ What was checked and what was not
 Checked on the last run:
 
 - ``eco-equiv``: the ECO netlist is equal to the revision B RTL (scan outputs left out, ``scan_en`` held at 0).
-- ``eco-scan``: every chain of the ECO netlist shifts, the new register's chain included.
-- ``eco-bench``: all 12 runs pass on the revision B RTL, as they do on the revision A RTL with the same testbench.
-- Lint of the whole design with the patched bank.
+- ``eco-scan`` and ``eco-scan-top``: every chain of the ECO netlist shifts, the new register's chain included, and so does every one of the 156 chains of the top with the revision B banks.
+- ``make checks-revb``: the SLVT share of the ECO layout is 12.6%, flat timing passes in both modes at SS and FF with the revision B bank's sign-off netlist and parasitics (setup +1 ps at SS, hold +3 ps at FF, both in the functional mode), the clock check passes (flat skew 72.0 ps at SS), and the control outputs are known after reset on the final netlists with the revision B bank.
+- Sign-off of the revision B bank and top: SIGNOFF PASS for both, whose bench check ran all 12 runs of the testbench on the revision B RTL.
 
-- ``eco-scan-top``: every one of the 156 chains of the top with the revision B banks shifts (top of commit 2615102, ``make signoff`` from a clean checkout; likewise at commit a96fc8b).
-- ``make checks-revb`` in the same run: flat timing passes in both modes at SS and FF with the revision B bank's sign-off netlist and parasitics (setup +6 ps at SS, hold +8 ps at FF, both in the functional mode, at commit 2615102; +5 and +8 ps at commit a96fc8b), the clock check passes (flat skew 75.1 ps at SS), and the control outputs are known after reset on the final netlists with the revision B bank. On the top of commit 39ce5f5, flat setup had missed by 12.6 ps on the walker's launch request ready output.
-
-- Sign-off of the revision B bank and top: SIGNOFF PASS for both in ``make signoff`` from a clean checkout at commit 2615102 (and before at commit a96fc8b), where ``make eco eco-top`` rebuilt revision B on the routed revision A bank (138 cells added, 0 moved; records of releases 1.0 and 1.1).
-
-Not checked here: the testbench on the ECO netlist.
-
-The ECO of 21 December, rebuilt on the revision A bank of commit 5b06a45's layout, again added 138 cells and moved none, with 29.3 ps of setup and 12.3 ps of hold slack.
+Not checked here: the testbench on the ECO netlist outside the sign-off command's gate-level runs, and ``eco-bench-reference``, whose figure the table above takes from an earlier run.
 
 The cell counts and slacks change with each run of the revision A flow, because the ECO starts from whatever database the flow routed last. The ECO script fails when more than 200 cells are added or moved.
 

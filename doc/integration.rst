@@ -132,18 +132,18 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
    * - cells of the change in each bank
      -
      - 150 added, 0 moved (limit 200)
-     - the ECO's log in ``make signoff`` at commit 03dedcd
+     - the ECO's log in ``make signoff`` at commit bc927af
    * - bank setup at SS, hold at FF
      - +31.5 ps, +3.7 ps
      - +32.9 ps, +3.3 ps
      - the banks' whole sign-off runs
    * - top setup at SS, hold at FF
-     - +12.8 ps, +3.6 ps
-     - +12.8 ps, +3.6 ps
+     - +3.6 ps, +8.6 ps
+     - +3.6 ps, +8.6 ps
      - the tops' whole sign-off runs
    * - flat setup at SS and hold at FF across the levels, func
-     - +8 ps, -0.6 ps (missed)
-     - +9 ps, -0.0 ps (missed by under 0.5 ps)
+     - +3 ps, +4 ps
+     - +1 ps, +3 ps
      - ``make check-flat`` and ``make checks-revb``
    * - longest bank chain
      - 202 flops
@@ -152,14 +152,14 @@ Revision B waits on the sequencer's approval of that stall. Integrate revision A
    * - sign-off
      - SIGNOFF PASS at every level
      - SIGNOFF PASS for the bank and the top
-     - ``make signoff`` from a clean checkout at commit 03dedcd
+     - ``make signoff`` from a clean checkout at commit bc927af
 
-The whole runs are those of ``make signoff`` at commit 03dedcd (run record of the release 1.2 candidate), which also gives their commands. Release 1.1's figures are in its run record. The hold margins of release 1.2 leave less hold in hand inside each level than release 1.1 did (+3.7 ps in a bank against +16.0 ps), since they are set from the measured difference between the flow and sign-off (floorplan document, Hold margins). The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
+The whole runs are those of ``make signoff`` at commit bc927af (run record of every level after the reset-ready mend), which also gives their commands. Release 1.1's figures are in its run record. The hold margins of release 1.2 leave less hold in hand inside each level than release 1.1 did (+3.7 ps in a bank against +16.0 ps), since they are set from the measured difference between the flow and sign-off (floorplan document, Hold margins). The slacks of the banks count paths through the SRAMs and are estimates (see Figures that rest on the SRAM views).
 
 Clocks and resets
 -----------------
 
-Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit 03dedcd (``make signoff`` from a clean checkout) the core registers of the whole block are clocked up to 523.2 ps after ``clk`` at SS and 333.0 ps at FF (flat check), the latest control register at 460.7 ps at SS, and the flat skew is 74.9 ps at SS and 50.0 ps at FF. The revision B banks' clock figures were not checked in that run. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
+Feed ``clk`` from the spine tap at the block's southwest corner. Its pin is on M7 at the south edge, from 5.888 to 5.920 um east of the west edge. The block's own insertion is at most 595 ps to any register and 714 ps to the control registers, and it balances its four banks and the walker by their own latencies. In the layout of commit bc927af (``make signoff`` from a clean checkout) the core registers of the whole block are clocked up to 523.2 ps after ``clk`` at SS and 331.0 ps at FF (flat check), the latest control register at 463.5 ps at SS, and the flat skew is 72.0 ps at SS and 45.9 ps at FF, in both revisions. Hold the scan shift clock on the same pin at 100 MHz with ``test_mode`` and ``scan_en`` high. In shift ``ctrl_clk_out`` carries the scan clock, and the block times it as a forwarded clock, with no data window at the port. Clock the AXI4-Lite master from ``ctrl_clk_out``, which is a gated copy of ``clk`` at half its rate. Drive ``core_rst_n`` and ``ctrl_rst_n`` from any source, since each is synchronized inside.
 
 Port timing
 -----------
@@ -180,7 +180,7 @@ VSS      M7      98       0.544 um   3.824 and 527.624 um                   2.15
 
 The straps stand in pairs every 5.4 um, each VSS strap 0.192 um west of its VDD strap (the top's LEF in the hand-off of commit 53bee3b). Inside, they join the banks' M6 pins and, through the top's M6 straps, the walker's M5 pins.
 
-The static drop inside the block is budgeted at 1% at the top level and 2% inside each partition, against the chip's 3% a rail. Sign-off reads 1.55% inside a bank in both revisions, 0.46% inside the walker and 0.61% at the top with the partitions counted, and the block draws 178.76 mW at TT (the whole runs above; release 1.1 drew 180.0 mW), of which about 107 mW is the banks' SRAMs. The standard cells of the four banks, the walker and the top take 21,131.7 um2 (23,637 um2 in release 1.1). The power counts the SRAMs from their typical views, and the drop takes each 64x256 SRAM at 2.5 mW and every other macro at 1 mW, so both are estimates.
+The static drop inside the block is budgeted at 1% at the top level and 2% inside each partition, against the chip's 3% a rail. Sign-off reads 1.55% inside a bank in both revisions, 0.46% inside the walker and 0.61% at the top with the partitions counted, and the block draws 179.39 mW at TT (the whole runs above; release 1.1 drew 180.0 mW), of which about 107 mW is the banks' SRAMs. The standard cells of the four banks, the walker and the top take 21,170.6 um2 (23,637 um2 in release 1.1). The power counts the SRAMs from their typical views, and the drop takes each 64x256 SRAM at 2.5 mW and every other macro at 1 mW, so both are estimates.
 
 Scan
 ----
@@ -217,6 +217,6 @@ The kit gives the SRAMs (fakeram7_64x256, fakeram_32x46, fakeregfile_64x64 and f
 State of this delivery
 ----------------------
 
-Every level is signed off in both revisions in the whole runs named above. The hand-off of the release 1.2 candidate was built by ``make signoff`` at commit 03dedcd (its ``make handoff`` step) from the layouts that those runs judged. The MD5 sums of the top's, the bank's and the walker's DEF begin with 24757f14, 93966e86 and 4c2e50ed. The revision B bank was rebuilt by its ECO in the same run, which added 150 cells and moved none. ``make check-handoff`` passed on the tree. The sign-off command was not run on the hand-off files themselves. Release 1.1's hand-off was built at commit 53bee3b; its run record gives its sums.
+Every level is signed off in both revisions in the whole runs named above. The hand-off was built by ``make signoff`` at commit bc927af (its ``make handoff`` step) from the layouts that those runs judged. The MD5 sums of the top's, the bank's and the walker's DEF begin with 2da0c475, 93966e86 and dd73b8b5. The revision B bank was rebuilt by its ECO in the same run, which added 150 cells and moved none. ``make check-handoff`` passed on the tree. The sign-off command was not run on the hand-off files themselves. Release 1.1's hand-off was built at commit 53bee3b; its run record gives its sums.
 
-Flat timing across the levels meets setup in both revisions (+8 ps in revision A, +9 ps in revision B) and misses hold at FF at the input ``fill_rsp_data[347]``, by 0.6 ps in revision A and by under 0.5 ps in revision B, as the table above gives. The project overview lists this and the other open items in its section Open items, and they bind any use of these views.
+Flat timing across the levels meets setup and hold in both modes and both revisions, as the table above gives. The release runs with ``--release`` were not made for this hand-off. The project overview lists the open items in its section Open items, and they bind any use of these views.
