@@ -100,7 +100,7 @@ entry bits field
 
 Entry ``i`` asks for the dwords at descriptor address ``a`` to ``a + n - 1`` (dword addresses) to be written to SGPRs ``s`` to ``s + n - 1``. The dwords may cross a half-line and a line boundary. For every half-line that an entry touches, the block sends one launch preload on preload port ``wave[0]`` (``launch_req_wave`` bit 0). Its lanes 0 up to the number of the entry's dwords in that half carry those dwords in address order, its mask has exactly those low bits set, its SGPR is the SGPR of lane 0 and its wave is the wave tag. Only ``err`` tells whether the data is good.
 
-The launch preloads of one wave come in no fixed order, and those of different waves can interleave on a port with each other and with scalar-load responses. After the last launch preload of a wave has been accepted, the wave's grant is offered. ``launch_grant_err`` is 1 when any launch preload of the wave had ``err`` set, or when a table read of the wave failed. The entries of a failed table read (the four entries of that half of the table) give no fetches and no preloads. A wave with no entries, or whose entries all failed, is granted with no preload.
+The launch preloads of one wave come in no fixed order, and scalar-load responses can interleave with them on a port. After the last launch preload of a wave has been accepted, the wave's grant is offered. ``launch_grant_err`` is 1 when any launch preload of the wave had ``err`` set, or when a table read of the wave failed. The entries of a failed table read (the four entries of that half of the table) give no fetches and no preloads. A wave with no entries, or whose entries all failed, is granted with no preload.
 
 Grants come in the release order given below. Each grant answers exactly one launched wave, and carries its tag and its error bit, so a testbench matches grants with launches by tag. A wave is granted only after its table has been read, every line that its entries touch has been in the cache, and its launch preloads have all been accepted. The block holds at most 32 waves between the launch request handshake and the grant handshake, and at most 128 preload entries. A wave's slot and entries are freed at its grant handshake. ``launch_req_ready`` depends on the block's state only, never on the request. The block may hold an accepted request inside until a slot and ``2 * count`` entries are free. Wave tags need not be unique: two waves in flight may have the same tag.
 
